@@ -127,12 +127,12 @@ module vrf_bank
   // ---------------------------------------------------------------------------
   // Edge registers for addresses and data
   // ---------------------------------------------------------------------------
-  logic                                  edge_clk;
-  logic                                  edge_en;
-  logic [READ_PORTS-1:0][ENTRY_BITS-1:0] rd_entry;
+  logic                                   edge_clk;
+  logic                                   edge_en;
+  logic [READ_PORTS-1:0][ENTRY_BITS-1:0]  rd_entry;
   logic [WRITE_PORTS-1:0][ENTRY_BITS-1:0] wr_entry;
   logic [WRITE_PORTS-1:0][DATA_WIDTH-1:0] wr_data;
-  logic [SRAM_ADDR-1:0]                  bist_addr;
+  logic [SRAM_ADDR-1:0]                   bist_addr;
 
   assign edge_en = (|bc_rd_valid) | (|bc_wr_valid) | bc_bist_we | bc_bist_re;
 

@@ -45,7 +45,7 @@ module vrf_read
       assign load = rd_valid[p] | rd_valid_prev[p];
 
       always_comb begin
-        if (rd_valid[p] & ~bist_en) begin
+        if (rd_valid[p]) begin
           lane_data = visible[rd_entry[p]];
         end else begin
           lane_data = '0;

@@ -228,9 +228,9 @@ module vrf_write_queue
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  logic [RANK_BITS:0] held;
-  logic [RANK_BITS:0] drained;
-  logic [RANK_BITS:0] pushed;
+  logic [RANK_BITS:0]     held;
+  logic [RANK_BITS:0]     drained;
+  logic [RANK_BITS:0]     pushed;
   logic [WRITE_PORTS-1:0] placed;
 
   for (genvar p = 0; p < WRITE_PORTS; p++) begin : g_placed

@@ -6,7 +6,7 @@ package vrf_pkg;
 
   // Nesting levels, 6 to 8 accepted. A package constant rather than a module
   // parameter, because the hardened bank is placed with no override.
-  localparam int LEVELS      = 8;
+  localparam int LEVELS      = 6;
 
   // ---------------------------------------------------------------------------
   // Widths
