@@ -33,3 +33,36 @@ sdc  = ["constraints/vrf_bank/bist.sdc"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top's split of each spine path, derived in the specification
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["bc_*", "rst_n", "scan_in*"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name      = ["bk_*", "scan_out*"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# stage.sh  Run a flow stage when the content of its inputs changed
+# ----------------------------------------------------------------------------
+#
+# stage.sh STAMP SETTINGS INPUT... -- COMMAND...
+#
+# An input written FILE@SECTION stands for the lines of FILE under the ruled
+# title SECTION, so that a stage reruns only for its own settings.
+
+set -euo pipefail
+
+stamp=$1
+settings=$2
+shift 2
+
+# Hash of names, contents and settings
+digest() {
+    printf '%s\n' "$settings"
+    while [ "$1" != "--" ]; do
+        local input=$1 file section
+        shift
+        file=${input%@*}
+        if [ ! -f "$file" ]; then
+            echo "stage.sh: missing input $file" >&2
+            return 1
+        fi
+        printf '== %s\n' "$input"
+        if [ "$input" != "$file" ]; then
+            section=${input#*@}
+            awk -v want="$section" '
+                /^# -+$/ { rule = 1; next }
+                rule && /^# / { current = substr($0, 3) }
+                { rule = 0 }
+                current == want' "$file"
+        else
+            cat "$file"
+        fi
+    done
+}
+
+hash=$(digest "$@" | sha256sum | cut -d' ' -f1)
+while [ "$1" != "--" ]; do
+    shift
+done
+shift
+
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+    echo "$(basename "$stamp"): inputs unchanged, stage kept"
+    exit 0
+fi
+
+rm -f "$stamp"
+"$@"
+mkdir -p "$(dirname "$stamp")"
+echo "$hash" > "$stamp"

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the bank partition
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export VRF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = vrf_bank
+export DESIGN_NICKNAME = vrf_bank
+export PLATFORM        = asap7
+
+# The file list is the design's own, without the behavioural SRAM model.
+ifeq ($(origin VERILOG_FILES), undefined)
+  VERILOG_FILES := $(addprefix $(VRF_ROOT)/,$(shell python3 -c "import json; \
+    print(' '.join(f for f in json.load(open('$(VRF_ROOT)/designs/vrf_bank.json'))['files'] \
+    if not f.startswith('rtl/models/')))"))
+endif
+export VERILOG_FILES
+export SDC_FILE = $(VRF_ROOT)/constraints/vrf_bank/func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT      = LVT RVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_CANONICALIZE_TCL = $(VRF_ROOT)/flow/common/count_gates.tcl
+export POST_SYNTH_TCL         = $(VRF_ROOT)/flow/common/check_gates.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export BANK_UTILIZATION    = 0.54
+export BANK_ASPECT_RATIO   = 2.0
+export PRE_FLOORPLAN_TCL   = $(VRF_ROOT)/flow/vrf_bank/outline.tcl
+export MACRO_PLACEMENT_TCL = $(VRF_ROOT)/flow/vrf_bank/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(VRF_ROOT)/flow/vrf_bank/pdn.tcl
+export POST_PDN_TCL        = $(VRF_ROOT)/flow/vrf_bank/pins.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export SETUP_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.65
+export TNS_END_PERCENT       = 100
+export POST_RESIZE_TCL       = $(VRF_ROOT)/flow/common/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(VRF_ROOT)/flow/common/connect_supplies.tcl
+export PLACE_SETUP_MARGIN    = 20
