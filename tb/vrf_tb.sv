@@ -242,7 +242,8 @@ module vrf_tb;
     SOURCE_WORKLOAD,
     SOURCE_THIRD,
     SOURCE_RANDOM,
-    SOURCE_FULL
+    SOURCE_FULL,
+    SOURCE_SPREAD
   } source_t;
 
   typedef enum int {
@@ -796,6 +797,7 @@ module vrf_tb;
         SOURCE_THIRD:    request = workload_request(2, 1, 1'b0);
         SOURCE_RANDOM:   request = random_request(60, write_percent, command_percent);
         SOURCE_FULL:     request = random_request(100, 100, 0);
+        SOURCE_SPREAD:   request = workload_request(READ_COUNT, WRITE_COUNT, 1'b0);
         default:         request = idle_request();
       endcase
     end
@@ -880,7 +882,8 @@ module vrf_tb;
     rst_edges_aclk = (rst_n === 1'b1) ? 0 : rst_edges_aclk + 1;
   end
 
-  // The falling edge of aclk is a clk rising edge, so AXI pins are sampled just before the next rise
+  // The falling edge of aclk is a clk rising edge, so the AXI pins are sampled
+  // just before the next rising edge instead
   task automatic axi_sample_point();
     @(negedge aclk);
     #(period_ns - drive_ns / 2.0);
@@ -1174,7 +1177,7 @@ module vrf_tb;
   endfunction
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic clk_cycles(input int count);
@@ -1278,6 +1281,57 @@ module vrf_tb;
       request_queue.push_back(request);
     end
     wait_queue();
+  endtask
+
+  // A random part of the registers given a fresh value at the present depth
+  task automatic fill_some(input int percent);
+    request_t request;
+    int       port;
+    request = '0;
+    port    = 0;
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (random_below(100) < percent) begin
+        request.wr_valid[port] = 1'b1;
+        request.wr_addr[port]  = 7'(index);
+        request.wr_data[port]  = random_word();
+        port++;
+      end
+      if (port == WRITE_COUNT || (index == REGISTERS - 1 && port > 0)) begin
+        request_queue.push_back(request);
+        request = '0;
+        port    = 0;
+      end
+    end
+    wait_queue();
+  endtask
+
+  // Registers with (index + offset) % 3 != 0 given a fresh value at the present depth
+  task automatic fill_pattern(input int offset);
+    request_t request;
+    int       port;
+    request = '0;
+    port    = 0;
+    for (int index = 0; index < REGISTERS; index++) begin
+      if ((index + offset) % 3 != 0) begin
+        request.wr_valid[port] = 1'b1;
+        request.wr_addr[port]  = 7'(index);
+        request.wr_data[port]  = random_word();
+        port++;
+      end
+      if (port == WRITE_COUNT || (index == REGISTERS - 1 && port > 0)) begin
+        request_queue.push_back(request);
+        request = '0;
+        port    = 0;
+      end
+    end
+    wait_queue();
+  endtask
+
+  task automatic push_abort_and_wait(input int level);
+    push_command(1'b0, 1'b0, 1'b1, level);
+    push_idle(1);
+    wait_queue();
+    wait_run(RESTORE_LIMIT + 8);
   endtask
 
   task automatic start_traffic(input source_t kind);
@@ -1417,7 +1471,8 @@ module vrf_tb;
     $display("third: %0.3f reads and %0.3f writes a cycle, depth %0d",
              real'(accepted_reads - reads_start) / window,
              real'(accepted_writes - writes_start) / window, depth);
-    if (accepted_reads - reads_start != 2 * window || accepted_writes - writes_start != window) begin
+    if (accepted_reads - reads_start != 2 * window
+        || accepted_writes - writes_start != window) begin
       fail("one-third workload lost requests");
     end
     sweep();
@@ -1485,6 +1540,7 @@ module vrf_tb;
 
   task automatic run_restore();
     request_t request;
+    int  hot [2];
     int  empty_cycles;
     int  pair_cycles;
     int  full_cycles;
@@ -1624,6 +1680,122 @@ module vrf_tb;
         wait_run(RESTORE_LIMIT + 8);
       end
     end
+
+    // Every slot on every level, aborted one level at a time. Leaving level 1 empty in
+    // the second pass moves every slot to the next level up.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int level = 1; level < LEVELS; level++) begin
+        push_command(1'b1, 1'b0, 1'b0, 0);
+        push_idle(1);
+        wait_queue();
+        if (level > pass) begin
+          fill_registers();
+        end
+      end
+      push_idle(8);
+      wait_queue();
+      for (int level = LEVELS - 1; level >= 1; level--) begin
+        push_abort_and_wait(level);
+        sweep();
+      end
+    end
+
+    // Sparse versions on every level, aborted one level at a time
+    for (int level = 1; level < LEVELS; level++) begin
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      push_idle(1);
+      wait_queue();
+      fill_some(50);
+    end
+    push_idle(8);
+    wait_queue();
+    for (int level = LEVELS - 1; level >= 1; level--) begin
+      push_abort_and_wait(level);
+      sweep();
+    end
+
+    // Stored version after several writes to one register, in one cycle and in consecutive ones
+    for (int round = 0; round < 8; round++) begin
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      request = '0;
+      request.wr_valid = 3'b111;
+      request.wr_addr[0] = register_address(round, 2 * (round % 4));
+      request.wr_addr[1] = register_address(round, 2 * (round % 4) + 8);
+      request.wr_addr[2] = register_address(round, 2 * (round % 4));
+      for (int port = 0; port < WRITE_COUNT; port++) begin
+        request.wr_data[port] = random_word();
+      end
+      if (round % 2 == 1) begin
+        request.wr_addr[1] = request.wr_addr[0];
+      end
+      request_queue.push_back(request);
+      request.wr_valid = 3'b011;
+      request.wr_data[0] = random_word();
+      request.wr_data[1] = random_word();
+      request_queue.push_back(request);
+      push_idle(6);
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      push_write(int'(request.wr_addr[0]), random_word());
+      push_write(int'(request.wr_addr[1]), random_word());
+      push_idle(6);
+      wait_queue();
+      push_abort_and_wait(2);
+      sweep();
+      push_abort_and_wait(1);
+    end
+
+    // Bursts to two registers of one SRAM, the newest stored value checked through a restore
+    for (int round = 0; round < 32; round++) begin
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      hot[0] = register_address(round % 8, 2 * (round % 8));
+      hot[1] = register_address(round % 8, 2 * ((round + 3) % 8));
+      repeat (6 + random_below(6)) begin
+        request = '0;
+        for (int port = 0; port < WRITE_COUNT; port++) begin
+          if (random_below(3) != 0) begin
+            request.wr_valid[port] = 1'b1;
+            request.wr_addr[port]  = hot[random_below(2)];
+            request.wr_data[port]  = random_word();
+          end
+        end
+        request_queue.push_back(request);
+      end
+      push_idle(random_below(3));
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      push_write(hot[0], random_word());
+      push_write(hot[1], random_word());
+      push_idle(6);
+      wait_queue();
+      push_abort_and_wait(2);
+      push_read(hot[0]);
+      push_read(hot[1]);
+      push_abort_and_wait(1);
+    end
+    push_idle(READ_LATENCY + 2);
+    wait_queue();
+
+    // Traffic spread over the banks above a filled level, then aborted
+    fill_registers();
+    for (int round = 0; round < 8; round++) begin
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      push_idle(1);
+      wait_queue();
+      start_traffic(SOURCE_SPREAD);
+      clk_cycles(24);
+      source = SOURCE_IDLE;
+      push_idle(2);
+      wait_queue();
+      push_abort_and_wait(1);
+      sweep();
+    end
+
+    // Every level-0 word read back through a whole-block restore
+    push_command(1'b1, 1'b0, 1'b0, 0);
+    push_idle(1);
+    wait_queue();
+    fill_registers();
+    push_abort_and_wait(1);
+    sweep();
 
     // Random traffic with aborts
     write_percent   = 40;
@@ -1833,11 +2005,61 @@ module vrf_tb;
     end
     sweep();
 
-    // Random commands with traffic
+    // Commits over every register, each checked by an abort of a fresh level above it
     while (depth > 0) begin
       push_command(1'b0, 1'b1, 1'b0, 0);
       wait_queue();
     end
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int level = 1; level < LEVELS; level++) begin
+        push_command(1'b1, 1'b0, 1'b0, 0);
+        push_idle(1);
+        wait_queue();
+        fill_pattern(level + pass);
+      end
+      while (depth > 0) begin
+        push_command(1'b0, 1'b1, 1'b0, 0);
+        push_idle(1);
+        wait_queue();
+        sweep();
+        push_command(1'b1, 1'b0, 1'b0, 0);
+        push_idle(1);
+        wait_queue();
+        fill_registers();
+        push_abort_and_wait(depth);
+        sweep();
+      end
+    end
+    push_command(1'b1, 1'b0, 1'b0, 0);
+    push_idle(1);
+    wait_queue();
+    fill_registers();
+    push_abort_and_wait(1);
+    sweep();
+
+    // Repeated commits into one level, so that the newer version takes the lower slot
+    push_command(1'b1, 1'b0, 1'b0, 0);
+    push_idle(1);
+    wait_queue();
+    fill_registers();
+    for (int round = 0; round < 4; round++) begin
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      push_idle(1);
+      wait_queue();
+      fill_pattern(round);
+      push_command(1'b0, 1'b1, 1'b0, 0);
+      push_command(1'b1, 1'b0, 1'b0, 0);
+      push_idle(1);
+      wait_queue();
+      fill_registers();
+      push_abort_and_wait(2);
+      sweep();
+    end
+    push_command(1'b0, 1'b1, 1'b0, 0);
+    push_idle(1);
+    wait_queue();
+
+    // Random commands with traffic
     write_percent   = 50;
     command_percent = 30;
     start_traffic(SOURCE_RANDOM);
@@ -2007,6 +2229,23 @@ module vrf_tb;
     int          offset;
     int          transaction;
     logic        started;
+    int          synchronized;
+
+    // With test_mode the synchronizers are bypassed, so rf_ready rises two edges sooner
+    clk_reset(RESET_CYCLES, 1'b0);
+    wait_run(READY_LIMIT + 8);
+    synchronized = init_cycles;
+    test_mode = 1'b1;
+    clk_reset(RESET_CYCLES, 1'b0);
+    wait_run(READY_LIMIT + 8);
+    $display("reset_clk: rf_ready rose %0d cycles after rst_n, %0d with test_mode",
+             synchronized, init_cycles);
+    if (synchronized - init_cycles != 2) begin
+      fail("test_mode does not bypass the two-stage reset synchronizer");
+    end
+    clk_cycles(4);
+    test_mode = 1'b0;
+    after_reset(1'b1);
 
     for (int round = 0; round < 8; round++) begin
       random_start(100 + random_below(200));
