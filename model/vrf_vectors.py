@@ -424,8 +424,37 @@ def restore_one_sram(levels):
     return scenario
 
 
+def commit_fold(levels):
+    scenario = Scenario("commit_fold", "Commits with and without a version at the folded level",
+                        seed=808, levels=levels)
+    everything = list(range(REGISTERS))
+
+    # Versions at levels 0 and 1, none at 2, when level 2 is folded
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("open",))
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("open",))
+    scenario.issue(command=("commit",))
+    scenario.issue(command=("open",))
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("abort",), level=2)
+    scenario.read_all(everything)
+
+    # Versions at levels 1 and 2 when level 2 is folded
+    scenario.issue(command=("open",))
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("commit",))
+    scenario.issue(command=("open",))
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("abort",), level=2)
+    scenario.read_all(everything)
+    scenario.issue(command=("abort",), level=1)
+    scenario.read_all(everything)
+    return scenario
+
+
 SCENARIOS = (random_mix, nesting_limits, same_register, alternating_ports, abort_cycle,
-             restore_full_bank, restore_one_sram)
+             restore_full_bank, restore_one_sram, commit_fold)
 
 
 # ----------------------------------------------------------------------------

@@ -40,3 +40,13 @@ name = "vrf_bank"
 lef  = "build/vrf_bank/abstract/vrf_bank.lef"
 gds  = "build/vrf_bank/results/6_final.gds"
 lib  = { slow = "build/vrf_bank/abstract/vrf_bank_slow.lib", typical = "build/vrf_bank/abstract/vrf_bank_typical.lib", fast = "build/vrf_bank/abstract/vrf_bank_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Full load is the sustained workload run, measured over its own window
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

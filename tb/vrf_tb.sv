@@ -2156,6 +2156,7 @@ module vrf_tb;
     run_vector_file("tests/cases/abort_cycle.vec");
     run_vector_file("tests/cases/restore_full_bank.vec");
     run_vector_file("tests/cases/restore_one_sram.vec");
+    run_vector_file("tests/cases/commit_fold.vec");
     run_vector_file("tests/cases/random_mix.vec");
   endtask
 
