@@ -429,6 +429,15 @@ def commit_fold(levels):
                         seed=808, levels=levels)
     everything = list(range(REGISTERS))
 
+    # Level 1 folded with no version at it, so the level-0 slot must stay
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("open",))
+    scenario.issue(command=("commit",))
+    scenario.issue(command=("open",))
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    scenario.issue(command=("abort",), level=1)
+    scenario.read_all(everything)
+
     # Versions at levels 0 and 1, none at 2, when level 2 is folded
     scenario.write_all(everything, [scenario.data() for _ in everything])
     scenario.issue(command=("open",))
@@ -450,6 +459,23 @@ def commit_fold(levels):
     scenario.read_all(everything)
     scenario.issue(command=("abort",), level=1)
     scenario.read_all(everything)
+
+    # Parent versions in every slot: nest with writes, then fold an empty level
+    for top in range(1, levels):
+        for _ in range(top):
+            scenario.issue(command=("open",))
+            scenario.write_all(everything, [scenario.data() for _ in everything])
+        if top == levels - 1:
+            scenario.issue(command=("commit",))
+        scenario.issue(command=("open",))
+        scenario.issue(command=("commit",))
+        scenario.issue(command=("open",))
+        scenario.write_all(everything, [scenario.data() for _ in everything])
+        depth = top + 1 if top < levels - 1 else top
+        scenario.issue(command=("abort",), level=depth)
+        scenario.read_all(everything)
+        scenario.issue(command=("abort",), level=1)
+        scenario.read_all(everything)
     return scenario
 
 
