@@ -24,11 +24,14 @@ all: bank-place top-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := ci-lock-bench ci-bank-place ci-top-early
+CI_CHECKS := ci-model ci-lock-bench ci-bank-place ci-top-early
+CI_JOBS   ?= 8
+
+ci-model: vectors-check model-test
 
 ci-lock-bench:
-	signoff run signoff/vrf_top.toml  --only lock,design,bench --out $(BUILD)/ci/top-bench
-	signoff run signoff/vrf_bank.toml --only lock,design,bench --out $(BUILD)/ci/bank-bench
+	signoff run signoff/vrf_top.toml  --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/top-bench
+	signoff run signoff/vrf_bank.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/bank-bench
 
 ci-bank-place: bank-ci
 
@@ -44,4 +47,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci ci-lock-bench ci-bank-place ci-top-early
+.PHONY: ci ci-model ci-lock-bench ci-bank-place ci-top-early

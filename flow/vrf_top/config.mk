@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the vrf_top level
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export VRF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = vrf_top
+export DESIGN_NICKNAME = vrf_top
+export PLATFORM        = asap7
+
+# The design's own file list, without the bank and the SRAM model, because
+# the bank is a hardened block here.
+ifeq ($(origin VERILOG_FILES), undefined)
+  VERILOG_FILES := $(addprefix $(VRF_ROOT)/,$(shell python3 -c "import json; \
+    print(' '.join(f for f in json.load(open('$(VRF_ROOT)/design.json'))['files'] \
+    if not f.startswith(('rtl/models/', 'rtl/bank/'))))"))
+endif
+export VERILOG_FILES
+export SDC_FILE = $(VRF_ROOT)/flow/vrf_top/flow.sdc
+
+# Bank views, made by bank-abstract
+export BANK_ABSTRACT  ?= $(VRF_ROOT)/build/vrf_bank/abstract
+export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/vrf_bank.lef
+export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/vrf_bank_slow.lib
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT      = LVT RVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/vrf_bank_slow.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/vrf_bank_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/vrf_bank_typical.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_CANONICALIZE_TCL = $(VRF_ROOT)/flow/common/count_gates.tcl
+export POST_SYNTH_TCL         = $(VRF_ROOT)/flow/common/check_gates.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Port strip west of the banks, channel between bank columns and spine
+# height. The outline follows from these and the bank's own outline.
+export TOP_MARGIN_X  = 0.864
+export TOP_MARGIN_Y  = 1.08
+export STRIP_WIDTH   = 30.24
+export CHANNEL_WIDTH = 7.776
+export SPINE_HEIGHT  = 60.48
+export KEEPOUT_SIZE  = 20.0
+
+# South end of the strip, for the AXI slave and the BIST controller
+export TEST_CORNER_HEIGHT = 21.6
+
+# The reset synchronizer flops have an asynchronous reset and no scan twin.
+# The start synchronizer stays off the chains so that no chain ends on it,
+# and the banks bring their own chains.
+export SCAN_EXEMPT = u_reset.u_core_sync.* u_reset.u_axi_sync.* u_bist.u_start_sync.* u_bank*
+
+export PRE_FLOORPLAN_TCL   = $(VRF_ROOT)/flow/vrf_top/outline.tcl
+export FOOTPRINT_TCL       = $(VRF_ROOT)/flow/vrf_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(VRF_ROOT)/flow/vrf_top/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 0.432
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(VRF_ROOT)/flow/vrf_top/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SETUP_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The placer's congestion estimate spreads each broadcast net over its whole
+# box, banks included, where only M7 is free, and so reads most of the die
+# as overflowed. Routability mode is off and global routing judges the spine.
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export TNS_END_PERCENT        = 100
+export POST_RESIZE_TCL        = $(VRF_ROOT)/flow/common/repair_place.tcl
+export PLACE_SETUP_MARGIN     = 20
+
+# Cells that belong to no region are moved out of the register region,
+# across up to half of the strip, and repair buffers left over a bank edge
+# reach the spine rows (27 um and 10 um by default).
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {30 30}

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl  Supply grid from M1 rails to the M9 bump layer
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M8 and M9 pairs repeat every 12.5 um, a quarter of the 50 um bump pitch,
+# so that every bump lands on one strap of each rail.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen stacks V6 cuts 34 nm apart and the deck asks for 45, and its V8
+# arrays break the M9 rules, so both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# The banks bring their supply out as M6 straps across the full width. M7
+# straps over each bank join them to the M8 grid above.
+define_pdn_grid -name bank -macro -cells vrf_bank -voltage_domains CORE -halo {0.0 0.0 0.0 0.0} -grid_over_boundary
+
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
