@@ -429,6 +429,25 @@ def commit_fold(levels):
                         seed=808, levels=levels)
     everything = list(range(REGISTERS))
 
+    # A version folded down into slot k while an empty level above it folds
+    scenario.write_all(everything, [scenario.data() for _ in everything])
+    for top in range(2, levels):
+        for _ in range(top):
+            scenario.issue(command=("open",))
+            scenario.write_all(everything, [scenario.data() for _ in everything])
+        for _ in range(top - 1):
+            scenario.issue(command=("commit",))
+        scenario.issue(command=("open",))
+        scenario.issue(command=("open",))
+        scenario.issue(command=("commit",))
+        scenario.issue(command=("abort",), level=2)
+        scenario.issue(command=("open",))
+        scenario.write_all(everything, [scenario.data() for _ in everything])
+        scenario.issue(command=("abort",), level=2)
+        scenario.read_all(everything)
+        scenario.issue(command=("abort",), level=1)
+        scenario.read_all(everything)
+
     # Level 1 folded with no version at it, so the level-0 slot must stay
     scenario.write_all(everything, [scenario.data() for _ in everything])
     scenario.issue(command=("open",))
