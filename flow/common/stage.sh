@@ -28,10 +28,15 @@ digest() {
         printf '== %s\n' "$input"
         if [ "$input" != "$file" ]; then
             section=${input#*@}
+            # A title is the one comment line between two rule lines, so a
+            # comment right below a closing rule is not taken for one.
             awk -v want="$section" '
-                /^# -+$/ { rule = 1; next }
-                rule && /^# / { current = substr($0, 3) }
-                { rule = 0 }
+                /^# -+$/ {
+                    if (state == 2) { current = title; state = 0 } else { state = 1 }
+                    next
+                }
+                state == 1 && /^# / { title = substr($0, 3); state = 2; next }
+                { state = 0 }
                 current == want' "$file"
         else
             cat "$file"
