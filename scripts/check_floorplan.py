@@ -176,8 +176,11 @@ def check_layers(level, targets, settings, report):
 
     if "max_routing" in layers:
         top = level.layers[layers["max_routing"]]
+        supply_top = level.layers[layers.get("supply_pins", layers["max_routing"])]
         above = set()
         for net in level.block.getNets():
+            # The grid may go up to the supply pin layer, signals only to the top layer
+            limit = supply_top if net.getSigType() in ("POWER", "GROUND") else top
             for swire in net.getSWires():
                 for box in swire.getWires():
                     if box.isVia():
@@ -185,7 +188,7 @@ def check_layers(level, targets, settings, report):
                         layer = via.getTopLayer()
                     else:
                         layer = box.getTechLayer()
-                    if layer.getRoutingLevel() > top:
+                    if layer.getRoutingLevel() > limit:
                         above.add(layer.getName())
             wire = net.getWire()
             if wire is not None:
@@ -193,9 +196,10 @@ def check_layers(level, targets, settings, report):
                     if layer.getRoutingLevel() > top:
                         above.add(layer.getName())
         for bterm in level.block.getBTerms():
+            limit = supply_top if bterm.getSigType() in ("POWER", "GROUND") else top
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
-                    if box.getTechLayer().getRoutingLevel() > top:
+                    if box.getTechLayer().getRoutingLevel() > limit:
                         above.add(box.getTechLayer().getName())
         report.result(not above, "shapes within top layer",
                       f"above {layers['max_routing']}: {sorted(above) or 'none'}")
@@ -343,7 +347,8 @@ def check_keepouts(level, targets, report):
         cells = [inst.getName() for inst in level.block.getInsts()
                  if boxes_overlap(level.box(inst.getBBox()), rect)]
         pins = [bterm.getName() for bterm in level.block.getBTerms()
-                for bpin in bterm.getBPins() if boxes_overlap(level.box(bpin.getBBox()), rect)]
+                for bpin in bterm.getBPins()
+                if any(boxes_overlap(level.box(box), rect) for box in bpin.getBoxes())]
         report.result(not cells and not pins, f"keep-out {index} clear",
                       f"{len(cells)} instances, {len(pins)} pins in {list(rect)}")
         if keepout.get("hard_blockage"):
