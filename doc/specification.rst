@@ -647,14 +647,27 @@ LEVELS   Bank instances  Bank flip-flops  Bank area (um2)   Chosen
 8        34,543          2,749            4,178             no
 ======== =============== ================ ================= ==========
 
-The bank area includes the two SRAM macros (459 um\ :sup:`2`). After placement
-with scan flip-flops and repair, the bank at ``LEVELS`` = 6 holds 29,623
-instances, 6.3% of them SLVT. Every bank count
-lies above the estimate of 26,000, and ``LEVELS`` = 6 comes nearest, so it was
-chosen. Without the 5,286 buffers that the mapping inserts, its count is 26,830,
-close to the estimate. The top,
-synthesized once with the banks as black boxes, has 6,146 instances, 44% of its
-estimate of 14,000.
+The bank area includes the two SRAM macros (459 um\ :sup:`2`). Every bank
+count lies above the estimate of 26,000, and ``LEVELS`` = 6 comes nearest, so
+it was chosen. Without the 5,286 buffers that the mapping inserts, its count is
+26,830, close to the estimate. The top, synthesized with the banks as black
+boxes, has about 6,250 instances, 45% of its estimate of 14,000, because the
+spine is wire and repeaters rather than logic.
+
+The planned sizes are corrected to the counts of the first placement, listed
+below. They replace the estimates as the reference for later stages.
+
+============  ==================  ==================  ====================
+Level         Synthesized         Placed, with taps   Placed, SLVT share
+============  ==================  ==================  ====================
+Bank          32,011              29,623              6.3%
+Top           6,252               14,857              7.8%
+Block         262,340             251,841
+============  ==================  ==================  ====================
+
+The block figures count eight banks and the top. The placed top includes
+4,041 tap and end-cap cells, which its long rows need, and about 4,500
+repair buffers on the spine.
 
 Verification
 ============
