@@ -661,12 +661,12 @@ below. They replace the estimates as the reference for later stages.
 Level         Synthesized         Placed, with taps   Placed, SLVT share
 ============  ==================  ==================  ====================
 Bank          32,011              29,623              6.3%
-Top           6,252               14,857              7.8%
-Block         262,340             251,841
+Top           6,252               15,066              7.6%
+Block         262,340             252,050
 ============  ==================  ==================  ====================
 
 The block figures count eight banks and the top. The placed top includes
-4,041 tap and end-cap cells, which its long rows need, and about 4,500
+4,041 tap and end-cap cells, which its long rows need, and about 4,800
 repair buffers on the spine.
 
 Verification

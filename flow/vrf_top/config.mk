@@ -94,6 +94,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT        = 100
 export POST_RESIZE_TCL        = $(VRF_ROOT)/flow/common/repair_place.tcl
 export PLACE_SETUP_MARGIN     = 20
+export POST_DETAIL_PLACE_TCL  = $(VRF_ROOT)/flow/common/connect_supplies.tcl
 
 # Cells that belong to no region are moved out of the register region,
 # across up to half of the strip, and repair buffers left over a bank edge

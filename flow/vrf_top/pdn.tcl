@@ -28,8 +28,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen stacks V6 cuts 34 nm apart and the deck asks for 45, and its V8
-# arrays break the M9 rules, so both connections get an explicit cut pitch.
+# pdngen stacks V6 cuts 34 nm apart where the deck asks for 45, and its V8
+# arrays fail the wire check of the GDS, so both get an explicit cut pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

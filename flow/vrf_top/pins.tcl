@@ -78,7 +78,8 @@ place_edge $west_pins west M4 [expr {$west_pitch * $m4_pitch}] $west_start
 # South edge: AXI4-Lite and test pins
 # ----------------------------------------------------------------------------
 
-# Kept under the west strip, below the AXI slave and the BIST controller
+# Kept under the west strip, whose south end is left to the AXI slave and
+# the BIST controller
 set axi_pins [concat aclk aresetn \
     axi_awvalid axi_awready [bus_bits axi_awaddr 0 7] \
     axi_wvalid axi_wready [bus_bits axi_wdata 0 31] [bus_bits axi_wstrb 0 3] \

@@ -20,7 +20,11 @@ estimate_parasitics -placement
 # Output registers are found from their ports, since synthesis names them.
 proc port_register_inputs {ports} {
   set starts [get_fanin -to [get_ports $ports] -flat -startpoints_only]
-  return [get_pins -of_objects [get_cells -of_objects $starts] -filter "name == D"]
+  set inputs [get_pins -of_objects [get_cells -of_objects $starts] -filter "name == D"]
+  if {![llength $inputs]} {
+    error "spine_paths.tcl: no register drives $ports"
+  }
+  return $inputs
 }
 
 set paths [dict create \

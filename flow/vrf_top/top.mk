@@ -60,6 +60,7 @@ top-floorplan: top-synth
 top-place: top-floorplan $(TOP_BANK_VIEWS)
 	$(STAGE) $(TOP_STAMPS)/place '$(TOP_DONT_USE)' \
 	  $(TOP_STAMPS)/floorplan $(TOP_BANK_FILES) $(TOP_CONFIG)@Placement flow/common/repair_place.tcl \
+	  flow/common/connect_supplies.tcl \
 	  -- sh -c "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place"
 
 # ----------------------------------------------------------------------------

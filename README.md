@@ -38,13 +38,13 @@ estimates too.
 | Read latency | at most 5 cycles | 4 cycles, every read checked | `test=workload` |
 | Restore rate, full bank | 2 a cycle | 2.000 (16 registers in 8 cycles after a fixed start) | `test=restore` |
 | Bank timing, placed | WNS no worse than -56 ps in every mode | func +155.3 ps, bist +155.3 ps, shift +4,605.5 ps, TNS 0 | bank_place_1 |
-| Top timing, placed | WNS no worse than -56 ps in every mode | func +65.2 ps, bist +102.1 ps, shift +1,068.2 ps, TNS 0 | top_place_2 |
+| Top timing, placed | WNS no worse than -56 ps in every mode | func +119.1 ps, bist +121.1 ps, shift +1,031.2 ps, TNS 0; read data back +30.6 ps on an estimated bank view | top_place_2 |
 | Core clock, routed, SS with OCV; hold at FF | 900 MHz, slack >= 0 | not run | open |
-| SLVT share | at most 28% | bank 6.3%, top 7.8% of instances | bank_place_1, top_place_2 |
+| SLVT share | at most 28% | bank 6.3%, top 7.6% of instances | bank_place_1, top_place_2 |
 | Bank outline | near 2:1 at 54% start | core 120.528 x 60.480 um (1.99), 53.3% start | bank_place_1 |
 | Top channels | at most 10 um | 7.776 um | top_place_2 |
 | Keep-out | 20 x 20 um between columns 3 and 4 | placed and routing blockage at (404.72, 103.12), 40.48 um of spine beside it | top_place_2 |
-| Instances | about 222,000 | 29,623 a bank and 14,857 at the top placed (taps included), 251,841 in all; the estimate is corrected in the specification | bank_place_1, top_place_2 |
+| Instances | about 222,000 | 29,623 a bank and 15,066 at the top placed (taps included), 252,050 in all; the estimate is corrected in the specification | bank_place_1, top_place_2 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20; bank 28 of 30 and 19 of 20 | `signoff --only mutants` |
 | IR drop, power ratios, DRC, LVS, BIST on the final netlist | specification section 10 | not run | open |
 
