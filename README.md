@@ -21,8 +21,9 @@ routing, GDS and the whole sign-off run are still open (section "Status").
 
 ## Targets and results
 
-Figures are from commit @COMMIT@ unless a row says otherwise. Each names the run
-that gave it; run records are in `runs/`.
+Figures are from commit 11d9575. The bank was placed by the flow of commit
+e4b5a62 on the same RTL and bank flow. Each figure names the run that gave it,
+and the run records are in `runs/`.
 
 The table below gives each target of the specification against the latest
 measured figure. "Placed" figures are read after global placement and timing
@@ -49,7 +50,7 @@ estimates too.
 | IR drop, power ratios, DRC, LVS, BIST on the final netlist | specification section 10 | not run | open |
 
 Bench figures come from `make bench` and `signoff run signoff/vrf_top.toml
---only lock,design,bench` (PASS, 16 of 16 bench items) on commit @COMMIT@. The
+--only lock,design,bench` (PASS, 16 of 16 bench items). The
 mutant counts are from runs made before the commit-fold vectors, which catch
 four of those survivors when each is replayed on the vectors run (see
 "Status").
@@ -63,7 +64,7 @@ Closed:
   specification, section "Size").
 - Python reference model with the BIST golden signature and directed vectors,
   and the two Murphi models (`make model`, about 4 minutes).
-- The self-checking testbench with twelve runs (4.8 s in Verilator), passing
+- The self-checking testbench with twelve runs (5.1 s in Verilator), passing
   on the RTL, and the same bench on each bank where it stands.
 - Constraints by mode (`func`, `shift`, `bist`) for both levels, the flow of
   both levels through global placement and timing repair, and the floorplan
@@ -71,7 +72,9 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`): vector and model checks, `signoff
   --only lock,design,bench,mutants` on both levels, the bank flow through
   global placement with its checks and the early sign-off run, and the early
-  sign-off run of the top on its synthesized netlist.
+  sign-off run of the top on its synthesized netlist. A clean run took about
+  33 minutes on this machine, over the 20 minutes aimed at, mostly in the
+  bank placement (15 minutes) and the two mutant runs (11 minutes).
 
 Open:
 
