@@ -46,14 +46,13 @@ estimates too.
 | Top channels | at most 10 um | 7.776 um | top_place_2 |
 | Keep-out | 20 x 20 um between columns 3 and 4 | placed and routing blockage at (404.72, 103.12), 40.48 um of spine beside it | top_place_2 |
 | Instances | about 222,000 | 29,623 a bank and 15,066 at the top placed (taps included), 252,050 in all; the estimate is corrected in the specification | bank_place_1, top_place_2 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20; bank 28 of 30 and 19 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | CI run of commit 11d9575 |
 | IR drop, power ratios, DRC, LVS, BIST on the final netlist | specification section 10 | not run | open |
 
 Bench figures come from `make bench` and `signoff run signoff/vrf_top.toml
 --only lock,design,bench` (PASS, 16 of 16 bench items). The
-mutant counts are from runs made before the commit-fold vectors, which catch
-four of those survivors when each is replayed on the vectors run (see
-"Status").
+commit-fold vectors were added for survivors of earlier mutant runs (top 28
+of 30, bank 28 of 30 and 19 of 20).
 
 ## Status
 
@@ -93,9 +92,7 @@ Open:
   on `scan_en` lifted. Only the whole `signoff` run times shift as written.
 - Mutant survivors: top mutant 18 (a constant bit of the restore lookup's
   default level) is believed unreachable, since every register keeps a valid
-  level-0 version, but no proof was run. Top mutant 20 and bank mutants 26, 28
-  and 97 survived the runs in the table and are caught by the commit-fold
-  vectors when replayed; a whole mutant run on the final vectors is CI's.
+  level-0 version, but no proof was run.
 - A bank assertion in `vrf_bank.sv` fires at the first clock edge from a
   random start state before the pipelined reset arrives. The bench and the
   `signoff` bench runs start from a defined state, so it is not seen there.
