@@ -2,7 +2,7 @@
 # vrf_bank.toml  Sign-off configuration of one bank partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/vrf_bank.limits.toml"
+include = ["signoff/vrf_bank.limits.toml", "signoff/vrf_bank.coverage.toml"]
 design  = "designs/vrf_bank.json"
 
 [files]

@@ -2,7 +2,7 @@
 # vrf_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/vrf_top.limits.toml"
+include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.coverage.toml"]
 design  = "design.json"
 patience = 4
 

@@ -52,8 +52,9 @@ module vrf_reset
   // ---------------------------------------------------------------------------
   // Bank reset pipeline
   // ---------------------------------------------------------------------------
-  // One register for each bank, placed on the spine, so that the reset
-  // reaches the bank edge in a single cycle like the rest of the broadcast.
+  // The reset reaches the bank edge one cycle later, like the rest of the
+  // broadcast. Synthesis merges the equal bits into one register, whose
+  // fan-out is buffered along the spine.
   always_ff @(posedge clk) begin
     bank_reset_n <= {BANKS{core_sync_n}};
   end

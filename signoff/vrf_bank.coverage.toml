@@ -1,0 +1,3 @@
+# ----------------------------------------------------------------------------
+# vrf_bank.coverage.toml  Coverage exclusions of the bank level
+# ----------------------------------------------------------------------------

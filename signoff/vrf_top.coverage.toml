@@ -1,0 +1,3 @@
+# ----------------------------------------------------------------------------
+# vrf_top.coverage.toml  Coverage exclusions of the top level
+# ----------------------------------------------------------------------------
