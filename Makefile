@@ -30,8 +30,8 @@ CI_JOBS   ?= 8
 ci-model: vectors-check model-test
 
 ci-lock-bench:
-	signoff run signoff/vrf_top.toml  --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/top-bench
-	signoff run signoff/vrf_bank.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/bank-bench
+	signoff run signoff/vrf_top.toml  --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/ci/top-bench
+	signoff run signoff/vrf_bank.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/ci/bank-bench
 
 ci-bank-place: bank-ci
 
