@@ -35,6 +35,16 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # The top's split of each spine path, derived in the specification
@@ -53,6 +63,12 @@ output_ns = [0.0, 5.0]
 name     = ["scan_en"]
 modes    = ["func"]
 input_ns = [0.0, 0.5]
+
+# The wake input ends on the root clock gate, which is clocked one gated tree
+# depth before the registers.
+[[timing.port]]
+name     = ["bc_wake"]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name     = ["bc_*", "rst_n", "scan_in*"]

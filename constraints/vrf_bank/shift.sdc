@@ -42,6 +42,11 @@ set broadcast [get_ports {rst_n bc_*}]
 set_input_delay  {*}$outside -max 700 $broadcast
 set_input_delay  {*}$outside -min 0   $broadcast
 
+# The wake input ends on the root clock gate, whose clock arrives one gated
+# tree depth (about 320 ps at SS) before the registers' mean, so the top
+# keeps 550 ps of this path and the bank the rest.
+set_input_delay  {*}$outside -max 550 [get_ports bc_wake]
+
 # Read data and busy flag to the spine merge
 set returned [get_ports {bk_*}]
 set_output_delay {*}$outside -max 700 $returned

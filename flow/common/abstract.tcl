@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl  LEF and one Liberty view of a placed block
+# abstract.tcl  LEF and one Liberty view of a block
 # ----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, write_timing_model gives the
@@ -12,9 +12,19 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+
+# A routed block is read with its tree and extracted parasitics, a placed one
+# with an ideal clock and placement estimates.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 
 # The source latency stays out of the model, as the top adds its own.
 set_clock_latency -source 0 [all_clocks]

@@ -53,6 +53,7 @@ bank-place: bank-floorplan
 	$(STAGE) $(BANK_STAMPS)/place '$(BANK_DONT_USE)' \
 	  $(BANK_STAMPS)/floorplan $(BANK_CONFIG)@Placement \
 	  flow/common/repair_place.tcl flow/common/connect_supplies.tcl \
+	  flow/vrf_bank/clock_root.tcl flow/common/scan_chains.tcl \
 	  -- sh -c "$(BANK_ORFS) clean_place && $(BANK_ORFS) do-place"
 
 # ----------------------------------------------------------------------------
@@ -80,21 +81,111 @@ bank-image: bank-place
 	convert $(BANK_BUILD)/placed.png -colors 32 PNG8:runs/vrf_bank_placed.png
 
 # ----------------------------------------------------------------------------
-# Abstract for the top
+# Clock tree and routing
 # ----------------------------------------------------------------------------
-# Each corner is written in a session of its own, from the functional SDC
-# without driving cells.
+.PHONY: bank-cts bank-grt bank-route bank-final
+
+bank-cts: bank-place
+	$(STAGE) $(BANK_STAMPS)/cts '$(BANK_DONT_USE)' \
+	  $(BANK_STAMPS)/place '$(BANK_CONFIG)@Clock tree' constraints/vrf_bank/func.sdc \
+	  flow/common/cts_detach.tcl flow/common/cts_repair.tcl \
+	  -- sh -c "$(BANK_ORFS) clean_cts && $(BANK_ORFS) do-cts"
+
+bank-grt: bank-cts
+	$(STAGE) $(BANK_STAMPS)/grt '$(BANK_DONT_USE)' \
+	  $(BANK_STAMPS)/cts '$(BANK_CONFIG)@Global route' \
+	  -- sh -c "$(BANK_ORFS) clean_route && $(BANK_ORFS) do-grt"
+
+bank-route: bank-grt
+	$(STAGE) $(BANK_STAMPS)/route '$(BANK_DONT_USE)' \
+	  $(BANK_STAMPS)/grt '$(BANK_CONFIG)@Detailed route' \
+	  -- sh -c "$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# The swaps of eco.tcl run in this stage, on the routed database, ahead of the
+# final report and the GDS.
+bank-final: bank-route
+	$(STAGE) $(BANK_STAMPS)/final '$(BANK_DONT_USE)' \
+	  $(BANK_STAMPS)/route '$(BANK_CONFIG)@Finishing' flow/vrf_bank/eco.tcl \
+	  -- sh -c "$(BANK_ORFS) do-finish && $(BANK_ORFS) do-gds"
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# Each corner is written in a session of its own, from the routed bank with
+# its extracted parasitics and from the functional SDC without driving cells.
 BANK_CORNERS := slow typical fast
 
-bank-abstract: bank-place
+# Views of one database, each corner in its own session
+bank_views = mkdir -p $(BANK_BUILD)/abstract && \
+  grep -v set_driving_cell constraints/vrf_bank/func.sdc > $(BANK_BUILD)/abstract/views.sdc && \
+  $(foreach corner,$(BANK_CORNERS),$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+    RUN_LOG_NAME_STEM=abstract_$(corner) VIEW_CORNER=$(corner) VIEW_DB=$(CURDIR)/$(BANK_RESULTS)/$(1) $(2) \
+    VIEW_SDC=$(CURDIR)/$(BANK_BUILD)/abstract/views.sdc VIEW_DIR=$(CURDIR)/$(BANK_BUILD)/abstract &&) true
+
+bank-abstract: bank-final
 	$(STAGE) $(BANK_STAMPS)/abstract '$(BANK_CORNERS)' \
-	  $(BANK_STAMPS)/place constraints/vrf_bank/func.sdc flow/common/abstract.tcl \
-	  -- sh -c "mkdir -p $(BANK_BUILD)/abstract && \
-	            grep -v set_driving_cell constraints/vrf_bank/func.sdc > $(BANK_BUILD)/abstract/views.sdc && \
-	            $(foreach corner,$(BANK_CORNERS),$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	              RUN_LOG_NAME_STEM=abstract_$(corner) VIEW_CORNER=$(corner) \
-	              VIEW_DB=$(CURDIR)/$(BANK_RESULTS)/3_place.odb VIEW_SDC=$(CURDIR)/$(BANK_BUILD)/abstract/views.sdc \
-	              VIEW_DIR=$(CURDIR)/$(BANK_BUILD)/abstract &&) true"
+	  $(BANK_STAMPS)/final constraints/vrf_bank/func.sdc flow/common/abstract.tcl \
+	  -- sh -c "$(call bank_views,6_final.odb,VIEW_SPEF=$(CURDIR)/$(BANK_RESULTS)/6_final.spef)"
+
+# CI times the synthesized top against views of the placed bank, with an
+# ideal clock, because it does not route the bank. These views are never
+# handed off.
+.PHONY: bank-abstract-placed
+bank-abstract-placed: bank-place
+	rm -f $(BANK_STAMPS)/abstract
+	$(call bank_views,3_place.odb,)
+
+# ----------------------------------------------------------------------------
+# Clock report of the routed bank
+# ----------------------------------------------------------------------------
+# scan_en reaches every flop, so its paths do not mark port registers.
+BANK_CLOCKS = CLOCK_SDC=$(CURDIR)/constraints/vrf_bank/func.sdc CLOCK_SKIP_PORTS=scan_en \
+  CLOCK_SPEF=$(CURDIR)/$(BANK_RESULTS)/6_final.spef
+
+.PHONY: bank-clocks bank-clocks-fail
+bank-clocks: bank-final
+	rm -f $(BANK_BUILD)/reports/clocks.rpt
+	$(foreach corner,$(BANK_CORNERS),$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clocks_$(corner) CLOCK_CORNER=$(corner) $(BANK_CLOCKS) \
+	  CLOCK_DB=$(CURDIR)/$(BANK_RESULTS)/6_final.odb CLOCK_REPORT=$(CURDIR)/$(BANK_BUILD)/reports/clocks.rpt &&) true
+
+# The placed database has no tree, so the report must refuse it.
+bank-clocks-fail: bank-final
+	if $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clocks_fail \
+	     CLOCK_CORNER=slow $(BANK_CLOCKS) CLOCK_DB=$(CURDIR)/$(BANK_RESULTS)/3_place.odb \
+	     CLOCK_REPORT=$(CURDIR)/$(BANK_BUILD)/reports/clocks_fail.rpt; then \
+	  echo "clock_report.tcl accepted a database without a clock tree"; exit 1; \
+	fi
+	grep -q "there is no clock tree" $(BANK_BUILD)/logs/clocks_fail.log
+
+# ----------------------------------------------------------------------------
+# Pictures and physical sign-off
+# ----------------------------------------------------------------------------
+BANK_PHYSICAL ?= $(BUILD)/flow-bank/so_phys
+
+.PHONY: bank-image-routed bank-physical
+bank-image-routed: bank-final
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image_routed \
+	  IMAGE_DB=$(CURDIR)/$(BANK_RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/$(BANK_BUILD)/routed.png
+	convert $(BANK_BUILD)/routed.png -colors 32 PNG8:runs/vrf_bank_routed.png
+
+bank-physical: bank-final
+	signoff run signoff/vrf_bank.toml --only timing,layout,decks -j $(NUM_CORES) --out $(BANK_PHYSICAL)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+BANK_HANDOFF := $(BUILD)/handoff/vrf_bank
+
+.PHONY: bank-handoff
+bank-handoff: bank-abstract
+	rm -rf $(BANK_HANDOFF) && mkdir -p $(BANK_HANDOFF)
+	cp $(BANK_RESULTS)/6_final.gds  $(BANK_HANDOFF)/vrf_bank.gds
+	cp $(BANK_RESULTS)/6_final.v    $(BANK_HANDOFF)/vrf_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_HANDOFF)/vrf_bank.spef
+	cp $(BANK_BUILD)/abstract/vrf_bank.lef $(BANK_HANDOFF)/vrf_bank.lef
+	$(foreach corner,$(BANK_CORNERS),cp $(BANK_BUILD)/abstract/vrf_bank_$(corner).lib $(BANK_HANDOFF)/ &&) true
+	$(foreach mode,$(BANK_MODES),cp constraints/vrf_bank/$(mode).sdc $(BANK_HANDOFF)/vrf_bank_$(mode).sdc &&) true
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -105,4 +196,4 @@ bank-ci: bank-modes
 	openroad -python -exit scripts/check_floorplan.py flow/vrf_bank/targets.toml $(BANK_RESULTS)/3_place.odb \
 	  START_DB=$(BANK_RESULTS)/2_floorplan.odb \
 	  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(BANK_ORFS) print-$(key) | sed -n 's/^$(key): //p'))
-	signoff run signoff/vrf_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(BANK_EARLY_OUT)
+	signoff run signoff/vrf_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BANK_EARLY_OUT)

@@ -69,3 +69,27 @@ export TNS_END_PERCENT       = 100
 export POST_RESIZE_TCL       = $(VRF_ROOT)/flow/common/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(VRF_ROOT)/flow/common/connect_supplies.tcl
 export PLACE_SETUP_MARGIN    = 20
+export PRE_GLOBAL_PLACE_TCL  = $(VRF_ROOT)/flow/vrf_bank/clock_root.tcl
+export POST_GLOBAL_PLACE_TCL = $(VRF_ROOT)/flow/common/scan_chains.tcl
+export SCAN_CHAINS           = clk:0,1,2,3
+export SCAN_MAX_LENGTH       = 700
+export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(VRF_ROOT)/flow/common/cts_detach.tcl
+export POST_CTS_TCL           = $(VRF_ROOT)/flow/common/cts_repair.tcl
+export CTS_CLOCK_LAYER        = M5
+export CTS_DETACH_MASTERS     = fakeregfile_64x64
+export CTS_DETACH_PINS        = rclk wclk
+export CTS_MACRO_BUFFER       = BUFx4_ASAP7_75t_L
+export CTS_MACRO_TOLERANCE    = 20
+export REPAIR_SDC             = $(VRF_ROOT)/constraints/vrf_bank/func.sdc
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export POST_DENSITY_FILL_TCL = $(VRF_ROOT)/flow/vrf_bank/eco.tcl
