@@ -44,10 +44,115 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
   -no_input_delay -loops -generated_clocks
 set messages [utl::teeStringEnd]
 
-set faults {}
+# Each warning of check_setup is followed by its items, one a line.
+set groups {}
 foreach line [split $messages "\n"] {
-  if {[regexp {not found|no valid objects|unconstrained endpoint|missing set_(input|output)_delay|unclocked|no clock|combinational loop} $line]} {
-    lappend faults $line
+  if {[regexp {^\s+(\S.*)$} $line -> item] && [llength $groups]} {
+    lset groups end 1 [concat [lindex $groups end 1] [list $item]]
+  } elseif {[string trim $line] ne ""} {
+    lappend groups [list $line {}]
+  }
+}
+
+# An input or endpoint that only a set_max_delay bounds (an asynchronous
+# input into its synchronizer) is constrained, though check_setup lists it.
+proc bounded_by_max_delay {args} {
+  set ends [find_timing_paths {*}$args -path_delay max -unconstrained \
+    -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {[$end is_unconstrained] || ![$end is_path_delay]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# OpenSTA passes no clock edge through a clock gate whose SE or ENA is held
+# at 1, so the registers behind it are listed as unconstrained. Sign-off
+# times them, so they are excused here and counted in the report.
+proc behind_open_gate {inst} {
+  set pin [lindex [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] 0]
+  for {set depth 0} {$pin ne "" && $depth < 32} {incr depth} {
+    set net    [get_nets -quiet -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$net eq "" || $driver eq ""} {
+      return ""
+    }
+    set cell [$driver instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      foreach enable [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $enable lib_pin_name] in {SE ENA} && [sta::pin_sim_logic_value $enable] eq "1"} {
+          return [get_full_name $cell]
+        }
+      }
+      return ""
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc gate_of {inst} {
+  set name [get_full_name $inst]
+  if {![info exists ::gate_cache($name)]} {
+    set ::gate_cache($name) [behind_open_gate $inst]
+  }
+  return $::gate_cache($name)
+}
+
+# An endpoint is gated off when its own register, or every register that
+# starts a path to it, hangs behind such a gate.
+proc gated_off {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin ne "" && [gate_of [$pin instance]] ne ""} {
+    return 1
+  }
+  set object [expr {$pin ne "" ? $pin : [get_ports -quiet $endpoint]}]
+  if {$object eq ""} {
+    return 0
+  }
+  set starts [get_fanin -to $object -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {[sta::object_type $start] ne "Pin" || [$start is_top_level_port] || [gate_of [$start instance]] eq ""} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set faults  {}
+set excused [dict create]
+foreach group $groups {
+  lassign $group line items
+  if {![regexp {not found|no valid objects|unconstrained endpoint|missing set_(input|output)_delay|unclocked|no clock|combinational loop} $line]} {
+    continue
+  }
+  set left {}
+  foreach item $items {
+    set port [get_ports -quiet $item]
+    set pin  [get_pins -quiet $item]
+    if {[regexp {missing set_input_delay} $line] && $port ne "" && [bounded_by_max_delay -from $port]} {
+      dict lappend excused "input bounded by set_max_delay only" $item
+    } elseif {[regexp {unconstrained endpoint} $line] && $pin ne "" && [bounded_by_max_delay -to $pin]} {
+      dict lappend excused "endpoint bounded by set_max_delay only" $item
+    } elseif {[regexp {unconstrained endpoint} $line] && [gated_off $item]} {
+      dict lappend excused "register behind, or fed only from, a clock gate held open (not timed by OpenSTA)" $item
+    } else {
+      lappend left $item
+    }
+  }
+  if {[llength $left] || ![llength $items]} {
+    lappend faults "$line [join [lrange $left 0 9]][expr {[llength $left] > 10 ? " ..." : ""}]"
   }
 }
 
@@ -67,6 +172,9 @@ puts $file "hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]"
 puts $file "constraint_faults [llength $faults]"
 foreach line $faults {
   puts $file "  $line"
+}
+dict for {reason items} $excused {
+  puts $file "excused [llength $items]: $reason, first [lindex $items 0]"
 }
 close $file
 

@@ -100,3 +100,48 @@ export POST_DETAIL_PLACE_TCL  = $(VRF_ROOT)/flow/common/connect_supplies.tcl
 # across up to half of the strip, and repair buffers left over a bank edge
 # reach the spine rows (27 um and 10 um by default).
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {30 30}
+
+# Scan chains are stitched by location after global placement. Chains 0 to
+# 31 belong to the banks, whose outputs are joined to their ports there.
+export POST_GLOBAL_PLACE_TCL = $(VRF_ROOT)/flow/vrf_top/scan.tcl
+export SCAN_CHAINS           = clk:32,33,34 aclk:35
+export SCAN_MAX_LENGTH       = 700
+export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
+export SCAN_ASYNC_INPUTS     = rst_n aresetn bist_start
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing repair runs in the finishing hook, after the bank tree is built
+# and the constraints are read again against the tree.
+export PRE_CTS_TCL            = $(VRF_ROOT)/flow/vrf_top/cts_prepare.tcl
+export POST_CTS_TCL           = $(VRF_ROOT)/flow/vrf_top/cts_finish.tcl
+export TOP_SDC                = $(VRF_ROOT)/flow/vrf_top/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The floorplan stores the platform's layer capacities, so the top's own
+# are set again right before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(VRF_ROOT)/flow/vrf_top/grt_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, so the final report's grid
+# analysis stops on the supply straps without these values.
+export PRE_FINAL_REPORT_TCL = $(VRF_ROOT)/flow/vrf_top/final_prepare.tcl
+
+# The bank's layout is merged from its own routed GDS. The SRAM views have
+# no layout, as for the bank.
+export ADDITIONAL_GDS  = $(VRF_ROOT)/build/vrf_bank/results/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

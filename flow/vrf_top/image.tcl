@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# image.tcl  Picture of the placed top without the supply grid
+# image.tcl  Picture of the top without the supply grid
 # ----------------------------------------------------------------------------
 
 read_db $::env(IMAGE_DB)
@@ -12,6 +12,10 @@ set view {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/*" visible false
+  if {[info exists ::env(IMAGE_WIRES)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Misc/Instances/Pins" visible false

@@ -3,13 +3,14 @@
 # ----------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
-TOP_CORES     ?= 4
+TOP_CORES     ?= 8
 TOP_BUILD     := $(BUILD)/vrf_top
 TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_RESULTS   := $(TOP_BUILD)/results
 TOP_CONFIG    := flow/vrf_top/config.mk
 TOP_EARLY_OUT ?= $(BUILD)/signoff/vrf_top.early
 STAGE         ?= flow/common/stage.sh
+TOP_MODES     := func shift bist
 
 # The platform's dont-use list is repeated here, because the command line
 # replaces it. DFFHQx4 is added since it has no scan twin.
@@ -33,18 +34,19 @@ TOP_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(CURDIR)/$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/objects \
   BANK_ABSTRACT=$(BANK_ABSTRACT) \
+  BANK_CLOCK_LATENCY=$(BANK_CLOCK_LATENCY) \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-reports top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports top-ci
 
 # The bank is a black box here, so only its port list matters to synthesis.
 top-synth: $(TOP_BANK_VIEWS)
 	$(STAGE) $(TOP_STAMPS)/synth '$(TOP_DONT_USE)' \
-	  $(TOP_RTL) flow/vrf_top/flow.sdc constraints/vrf_top/func.sdc $(BANK_ABSTRACT)/vrf_bank_slow.lib \
+	  $(TOP_RTL) flow/vrf_top/flow.sdc constraints/vrf_top/func.sdc $(BANK_ABSTRACT)/vrf_bank.lef \
 	  $(TOP_CONFIG)@Design '$(TOP_CONFIG)@Libraries and corners' $(TOP_CONFIG)@Synthesis \
 	  flow/common/count_gates.tcl flow/common/check_gates.tcl \
 	  -- sh -c "$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && \
@@ -60,14 +62,121 @@ top-floorplan: top-synth
 top-place: top-floorplan $(TOP_BANK_VIEWS)
 	$(STAGE) $(TOP_STAMPS)/place '$(TOP_DONT_USE)' \
 	  $(TOP_STAMPS)/floorplan $(TOP_BANK_FILES) $(TOP_CONFIG)@Placement flow/common/repair_place.tcl \
-	  flow/common/connect_supplies.tcl \
+	  flow/common/connect_supplies.tcl flow/common/scan_chains.tcl flow/vrf_top/scan.tcl \
 	  -- sh -c "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place"
+
+# The bank views' clock insertion sets the tree balance. BANK_CLOCK_LATENCY
+# (ps) stands in for it while the views come from a bank without a tree.
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts '$(TOP_DONT_USE) $(BANK_CLOCK_LATENCY)' \
+	  $(TOP_STAMPS)/place $(TOP_BANK_FILES) '$(TOP_CONFIG)@Clock tree' \
+	  flow/vrf_top/cts_prepare.tcl flow/vrf_top/cts_finish.tcl \
+	  flow/vrf_top/flow.sdc constraints/vrf_top/func.sdc \
+	  -- sh -c "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts"
+
+top-grt: top-cts
+	$(STAGE) $(TOP_STAMPS)/grt '$(TOP_DONT_USE)' \
+	  $(TOP_STAMPS)/cts '$(TOP_CONFIG)@Global route' flow/vrf_top/grt_layers.tcl \
+	  -- sh -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt"
+
+top-route: top-grt
+	$(STAGE) $(TOP_STAMPS)/route '$(TOP_DONT_USE)' \
+	  $(TOP_STAMPS)/grt '$(TOP_CONFIG)@Detailed route' \
+	  -- sh -c "rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* && \
+	            $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Timing repair on the routed database with extracted parasitics. It reads
+# the filled route and writes the database that the final stage takes.
+.PHONY: top-eco
+top-eco: top-route
+	$(STAGE) $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' \
+	  $(TOP_STAMPS)/route flow/vrf_top/eco.tcl '$(TOP_CONFIG)@Clock tree' \
+	  -- sh -c "$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+
+# The bank's GDS is merged into the top's, so it must exist first.
+top-final: top-eco
+	@test -f $(BUILD)/vrf_bank/results/6_final.gds || \
+	  { echo "top-final: the routed bank GDS build/vrf_bank/results/6_final.gds does not exist"; exit 1; }
+	$(STAGE) $(TOP_STAMPS)/final '$(TOP_DONT_USE)' \
+	  $(TOP_STAMPS)/eco '$(TOP_CONFIG)@Final' flow/vrf_top/final_prepare.tcl \
+	  $(BUILD)/vrf_bank/results/6_final.gds \
+	  -- sh -c "rm -f $(TOP_RESULTS)/6_* && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+# The feed points of the bump array are written into the sign-off
+# configuration, where the IR analysis reads them.
+.PHONY: top-bumps
+top-bumps: top-floorplan
+	openroad -python -exit flow/vrf_top/bumps.py $(TOP_RESULTS)/2_floorplan.odb signoff/vrf_top.toml
+
+# A configuration without the generated block must be refused.
+.PHONY: top-bumps-fail
+top-bumps-fail: top-floorplan
+	mkdir -p $(TOP_BUILD)/fail
+	grep -v "Bump feed points" signoff/vrf_top.toml > $(TOP_BUILD)/fail/no_bumps.toml
+	if openroad -python -exit flow/vrf_top/bumps.py $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/fail/no_bumps.toml; then \
+	  echo "bumps.py accepted a configuration without its block"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Clock report, picture and physical sign-off of the routed top
+# ----------------------------------------------------------------------------
+TOP_CORNERS  := slow typical fast
+TOP_CLOCKS    = CLOCK_SDC=$(CURDIR)/constraints/vrf_top/func.sdc CLOCK_SKIP_PORTS='scan_en test_mode' \
+  CLOCK_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef
+TOP_PHYSICAL ?= $(BUILD)/flow-top/so_phys
+
+.PHONY: top-clocks top-image-routed top-physical top-decks
+top-clocks: top-final
+	rm -f $(TOP_BUILD)/reports/clocks.rpt
+	$(foreach corner,$(TOP_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clocks_$(corner) CLOCK_CORNER=$(corner) $(TOP_CLOCKS) \
+	  CLOCK_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb CLOCK_REPORT=$(CURDIR)/$(TOP_BUILD)/reports/clocks.rpt &&) true
+
+top-image-routed: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/image.tcl RUN_LOG_NAME_STEM=image_routed IMAGE_WIRES=1 \
+	  IMAGE_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/$(TOP_BUILD)/vrf_top_routed.png
+	convert $(TOP_BUILD)/vrf_top_routed.png -resize 1200x -colors 32 PNG8:runs/vrf_top_routed.png
+
+# drc of the whole top takes most of a run, so the decks run on their own.
+top-physical: top-final
+	signoff run signoff/vrf_top.toml --only timing,layout -j $(TOP_CORES) --out $(TOP_PHYSICAL)
+
+top-decks: top-final
+	signoff run signoff/vrf_top.toml --only decks -j $(TOP_CORES) --out $(TOP_PHYSICAL)_decks
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session of its own, from the routed top
+# with its extracted parasitics and the functional SDC without driving cells.
+TOP_HANDOFF := $(BUILD)/handoff/vrf_top
+
+.PHONY: top-abstract top-handoff
+top-abstract: top-final
+	$(STAGE) $(TOP_STAMPS)/abstract '$(TOP_CORNERS)' \
+	  $(TOP_STAMPS)/final constraints/vrf_top/func.sdc flow/common/abstract.tcl \
+	  -- sh -c "mkdir -p $(TOP_BUILD)/abstract && \
+	            grep -v set_driving_cell constraints/vrf_top/func.sdc > $(TOP_BUILD)/abstract/views.sdc && \
+	            $(foreach corner,$(TOP_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	              RUN_LOG_NAME_STEM=abstract_$(corner) VIEW_CORNER=$(corner) \
+	              VIEW_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	              VIEW_SDC=$(CURDIR)/$(TOP_BUILD)/abstract/views.sdc VIEW_DIR=$(CURDIR)/$(TOP_BUILD)/abstract &&) true"
+
+top-handoff: top-abstract
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds  $(TOP_HANDOFF)/vrf_top.gds
+	cp $(TOP_RESULTS)/6_final.v    $(TOP_HANDOFF)/vrf_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/vrf_top.spef
+	cp $(TOP_BUILD)/abstract/vrf_top.lef $(TOP_HANDOFF)/vrf_top.lef
+	$(foreach corner,$(TOP_CORNERS),cp $(TOP_BUILD)/abstract/vrf_top_$(corner).lib $(TOP_HANDOFF)/ &&) true
+	$(foreach mode,$(TOP_MODES),cp constraints/vrf_top/$(mode).sdc $(TOP_HANDOFF)/vrf_top_$(mode).sdc &&) true
 
 # ----------------------------------------------------------------------------
 # Placed timing by mode, picture
 # ----------------------------------------------------------------------------
-TOP_MODES := func shift bist
-
 top-reports: top-place
 	$(STAGE) $(TOP_STAMPS)/reports '$(TOP_MODES)' \
 	  $(TOP_STAMPS)/place $(foreach mode,$(TOP_MODES),constraints/vrf_top/$(mode).sdc) \
@@ -78,6 +187,18 @@ top-reports: top-place
 	              RUN_LOG_NAME_STEM=spine_$(mode) CHECK_MODE=$(mode) CHECK_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb &&) \
 	            $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/image.tcl RUN_LOG_NAME_STEM=image \
 	              IMAGE_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(CURDIR)/$(TOP_BUILD)/vrf_top_placed.png"
+
+# Without the bound on the asynchronous inputs the check must fail.
+.PHONY: top-reports-fail
+top-reports-fail: top-place
+	mkdir -p $(TOP_BUILD)/fail
+	grep -v "set_max_delay" constraints/vrf_top/func.sdc > $(TOP_BUILD)/fail/func_unbounded.sdc
+	if $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_check.tcl RUN_LOG_NAME_STEM=mode_fail \
+	     CHECK_MODE=func CHECK_SDC=$(CURDIR)/$(TOP_BUILD)/fail/func_unbounded.sdc \
+	     CHECK_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb; then \
+	  echo "mode_check.tcl accepted asynchronous inputs without a bound"; exit 1; \
+	fi
+	grep -q "missing set_input_delay" $(TOP_BUILD)/logs/mode_fail.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
