@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# power.tcl  Standard-cell power of one load at TT
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] activity.tcl]
+
+proc subtract {left right} {
+  lmap a $left b $right {expr {$a - $b}}
+}
+
+proc mw {watts} {
+  format "%9.3f" [expr {1e3 * $watts}]
+}
+
+set load   $::env(POWER_LOAD)
+set out    $::env(POWER_OUT)
+set saif   $::env(POWER_SAIF)
+set start  [clock seconds]
+file mkdir $out
+
+# Header checks come first, so that a wrong activity file fails in seconds.
+set window_ns [check_window $saif $::env(POWER_WINDOW_NS)]
+set estimates [macro_estimates $::env(POWER_MACRO_LIMITS)]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(POWER_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(POWER_BANK_NETLIST)
+read_verilog $::env(POWER_TOP_NETLIST)
+link_design vrf_top
+read_sdc $::env(POWER_SDC)
+
+set banks [get_cells -filter "ref_name == vrf_bank" *]
+if {[llength $banks] != 8} {
+  error "found [llength $banks] vrf_bank instances in the top netlist, expected 8"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+read_spef $::env(POWER_TOP_SPEF)
+foreach bank $banks {
+  read_spef -path [get_full_name $bank] $::env(POWER_BANK_SPEF)
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set text [sta::redirect_string_end]
+if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unextracted]} {
+  error "unparsed report_parasitic_annotation: $text"
+}
+set net_count [llength [get_nets -hierarchical *]]
+set unextracted_pct [expr {100.0 * $unextracted / $net_count}]
+
+# Drivers without parasitics are mostly tie cells and unloaded outputs. More
+# than 1% points to a SPEF that does not match its netlist.
+if {$unextracted_pct > 1.0} {
+  error [format "%d of %d nets have no parasitics (%.2f%%)" $unextracted $net_count $unextracted_pct]
+}
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+read_saif -scope $::env(POWER_SCOPE) $saif
+set share [check_annotation $::env(POWER_MIN_ANNOTATED) $out/unannotated.txt]
+
+# ----------------------------------------------------------------------------
+# Power by level
+# ----------------------------------------------------------------------------
+
+set scene [sta::cmd_scene]
+set design [sta::design_power $scene]
+if {[llength $design] != 24} {
+  error "design_power gave [llength $design] values, expected 24"
+}
+set groups {total sequential combinational clock macro pad}
+foreach group $groups index {0 4 8 12 16 20} {
+  set group_power($group) [lrange $design $index [expr {$index + 3}]]
+}
+
+# Macro power from Liberty is left out, since the SRAMs count at their estimate.
+set macros {}
+foreach master [dict keys $estimates] {
+  lappend macros {*}[get_cells -hierarchical -filter "ref_name == $master" *]
+}
+if {[llength $macros] == 0} {
+  error "no instance of [dict keys $estimates] in the netlist"
+}
+
+set bank_sum {0 0 0 0}
+foreach bank $banks {
+  set name [get_full_name $bank]
+  set level($name) [sta::instance_power $bank $scene]
+  set sram_count($name) 0
+  set sram_mw($name) 0.0
+  foreach macro $macros {
+    if {[string match "$name/*" [get_full_name $macro]]} {
+      set level($name) [subtract $level($name) [sta::instance_power $macro $scene]]
+      incr sram_count($name)
+      set sram_mw($name) [expr {$sram_mw($name) + [dict get $estimates [get_property $macro ref_name]]}]
+    }
+  }
+  set bank_sum [lmap a $bank_sum b $level($name) {expr {$a + $b}}]
+}
+
+set cells [subtract $group_power(total) $group_power(macro)]
+set cells [subtract $cells $group_power(pad)]
+set top [subtract $cells $bank_sum]
+set sram_total_mw 0.0
+foreach macro $macros {
+  set sram_total_mw [expr {$sram_total_mw + [dict get $estimates [get_property $macro ref_name]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set cells_w [lindex $cells 3]
+set report [open $out/power.rpt w]
+puts $report "Standard-cell power, load $load, typical corner (TT 0.70 V 25 C)"
+puts $report ""
+puts $report [format "Netlists          %s, %s" $::env(POWER_TOP_NETLIST) $::env(POWER_BANK_NETLIST)]
+puts $report [format "Parasitics        %s, %s (each bank copy)" $::env(POWER_TOP_SPEF) $::env(POWER_BANK_SPEF)]
+puts $report [format "Activity          %s, scope %s" $saif $::env(POWER_SCOPE)]
+puts $report [format "Window            %.1f ns" $window_ns]
+puts $report [format "Annotated pins    %.2f%%" $share]
+puts $report [format "Unextracted nets  %d of %d (%.2f%%)" $unextracted $net_count $unextracted_pct]
+puts $report ""
+puts $report [format "%-22s %9s %9s %9s %9s %7s" level internal switching leakage "total mW" share]
+set rows [list vrf_top $top]
+foreach bank $banks {
+  lappend rows [get_full_name $bank] $level([get_full_name $bank])
+}
+lappend rows "banks together" $bank_sum "standard cells" $cells
+foreach {name values} $rows {
+  lassign $values internal switching leakage total
+  puts $report [format "%-22s %s %s %s %s %6.2f%%" $name [mw $internal] [mw $switching] \
+                  [mw $leakage] [mw $total] [expr {100.0 * $total / $cells_w}]]
+}
+puts $report ""
+puts $report [format "%-22s %9s" group "total mW"]
+foreach group {sequential combinational clock} {
+  puts $report [format "%-22s %s" $group [mw [lindex $group_power($group) 3]]]
+}
+puts $report ""
+puts $report [format "SRAM macros       %d at %s mW each, %.3f mW (estimate, not in the figures above)" \
+                [llength $macros] [join [lsort -unique [dict values $estimates]] /] $sram_total_mw]
+puts $report [format "Block with SRAMs  %.3f mW" [expr {1e3 * $cells_w + $sram_total_mw}]]
+close $report
+
+set table [open $out/levels.tsv w]
+puts $table "# level\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tsram_count\tsram_mw"
+puts $table "vrf_top\t[join $top \t]\t0\t0"
+foreach bank $banks {
+  set name [get_full_name $bank]
+  puts $table "$name\t[join $level($name) \t]\t$sram_count($name)\t$sram_mw($name)"
+}
+puts $table "cells\t[join $cells \t]\t[llength $macros]\t$sram_total_mw"
+puts $table "annotated_pct\t$share"
+puts $table "window_ns\t$window_ns"
+close $table
+
+puts [format "power %s: standard cells %.3f mW, annotated %.2f%%, %d s" \
+        $load [expr {1e3 * $cells_w}] $share [expr {[clock seconds] - $start}]]
