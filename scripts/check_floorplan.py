@@ -364,6 +364,40 @@ def check_keepouts(level, targets, report):
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+CHAIN_DEPTH = 16
+
+
+def single_input(inst):
+    master = inst.getMaster()
+    if master.isBlock() or master.isSequential():
+        return None
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    return outputs[0].getNet()
+
+
+def scan_inputs(net):
+    found = []
+    nets = [net]
+    for _ in range(CHAIN_DEPTH):
+        following = []
+        for current in nets:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if iterm.getMTerm().getName() == "SI":
+                    found.append(iterm)
+                    continue
+                output = single_input(iterm.getInst())
+                if output is not None:
+                    following.append(output)
+        if not following:
+            break
+        nets = following
+    return found
+
 def check_scan(level, targets, report):
     scan = targets.get("scan")
     if scan is None:
@@ -387,7 +421,7 @@ def check_scan(level, targets, report):
                   f"{len(flops)} scan, {len(exempted)} exempt, {len(plain)} plain {plain[:3]}")
 
     # Chains start at a scan input port and run from each flop's output to the
-    # next flop's scan input.
+    # next flop's scan input, through buffers, inverters and delay cells.
     chains = []
     on_chain = set()
     for bterm in sorted(level.block.getBTerms(), key=lambda item: item.getName()):
@@ -397,8 +431,7 @@ def check_scan(level, targets, report):
         net = bterm.getNet()
         seen = set()
         while net is not None:
-            following = [iterm for iterm in net.getITerms()
-                         if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen]
+            following = [iterm for iterm in scan_inputs(net) if iterm.getInst().getName() not in seen]
             if len(following) != 1:
                 break
             inst = following[0].getInst()
@@ -455,4 +488,5 @@ def main():
     sys.exit(1 if report.misses else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
