@@ -370,6 +370,30 @@ as do the flow-control copy, the depth counter and the ready and reset logic.
 A valid behind a gate enabled by itself would never return to zero, and an old
 write would be repeated.
 
+Clock trees
+===========
+
+The bank's clock enters at the middle of its north edge. The root gate
+``u_gate_root`` is fixed under the ``clk`` pin before placement, so that its
+enable and its clock arrive over short wires. The tree below it is built by the
+tree builder, which balances the gated and the free branches with delay
+buffers to about 334 ps of mean insertion at SS. The SRAM clock pins are taken
+off the tree before it is built, because the builder would put the macros on
+a tree of their own, and are then driven by a buffer at each SRAM fed from the
+nearest leaf. Buffers are added ahead of it until the SRAM clock lies within 20
+ps of the registers' mean. Clock wires are estimated on M5, and hold is
+repaired with a margin of 10 ps, which covers the 4 to 6 ps by which flat timing
+reads a bank's hold below its own.
+
+At the top, the eight bank clock pins are taken off the tree builder and driven
+by an H-tree of the project's own along the spine, about 330 ps from the root
+to each pin. The ``clk`` and ``aclk`` trees of the top's own registers and the
+bank branch are then balanced with delay buffers at their roots to the bank
+view's clock insertion, so that the top's registers and the banks' registers
+see the clock within about 10 ps of each other, about 670 ps after the ports.
+Skew and insertion at the port registers are reported by
+``scripts/clock_report.tcl`` (``make bank-clocks``, ``make top-clocks``).
+
 Floorplan
 =========
 
@@ -514,8 +538,12 @@ listed below.
      - Top register, edge 1, to bank edge register, edge 2
      - 700: clock to output 70, spine repeaters up to 390, margin 240
      - 381 ps
-   * - Root and edge gate enables
-     - Top register, edge 1, to the bank's clock-gate enables
+   * - Root gate enable (``bc_wake``)
+     - Top register, edge 1, to the bank's root clock gate
+     - 550
+     - 531 ps
+   * - Edge gate enables
+     - Top register, edge 1, to the bank's edge clock gate
      - 700, as the broadcast
      - 381 ps
    * - Read data and busy (``bk_*``)
@@ -532,9 +560,12 @@ listed below.
      - 4,970 ps
 
 The gate enables (``bc_wake``, and the valids and BIST strobes that open the
-edge gate) are the tightest bank paths. A clock gate receives its clock about
-one tree depth (100 to 150 ps) before the registers' mean arrival, which leaves
-about 230 ps for the two OR levels of the enable. The spine figures are
+edge gate) are the tightest bank paths. A clock gate receives its clock ahead
+of the registers' mean arrival. For the root gate this is the whole gated tree
+below it, about 320 ps at SS, and with 700 ps outside the wake path missed by
+72 ps after the bank's clock tree was built. The wake input therefore gets 550
+ps at the top and 531 ps in the bank. The edge gate sits one tree level lower
+and keeps the broadcast split. The spine figures are
 estimates until the top is routed, and the SRAM's delays come from its
 typical-corner model, derated by 10% instead of 5%.
 
@@ -577,10 +608,40 @@ Scan
 ----
 
 Scan chains hold flip-flops of one clock domain each and at most 700 of them.
-Each bank has four chains, 2,800 places for its 2,641 flip-flops. The top has three
-``clk`` chains and one ``aclk`` chain, and stitches the 32 bank chains and its
-own to the 36 ``scan_in`` and ``scan_out`` pins on the south edge. The chains
-are stitched after synthesis, so ``scan_out`` is tied low in the RTL.
+They are stitched after global placement, so ``scan_out`` is tied low in the
+RTL. The flip-flops of a domain are cut into one strip of equal count per
+chain, and each chain runs a serpentine through its strip from the end nearest
+its scan input. A buffer sits at every scan port. The scan flip-flop
+``SDFHx1`` has only an inverted output, so each stage inverts the shifted data.
+The synchronizer stages stay off the chains. The chains are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 26 44
+
+   * - Chain
+     - Domain
+     - Flip-flops
+     - Pins
+   * - Bank, 0 to 3
+     - ``clk``
+     - 661, 660, 660, 660
+     - ``scan_in[c]`` to ``scan_out[c]`` of the bank
+   * - Top, 4b+c
+     - ``clk``
+     - as bank chain c
+     - ``scan_in[4b+c]`` to ``scan_out[4b+c]``, through bank b
+   * - Top, 32 to 34
+     - ``clk``
+     - 321, 321, 320
+     - ``scan_in[32..34]`` to ``scan_out[32..34]``
+   * - Top, 35
+     - ``aclk``
+     - 62
+     - ``scan_in[35]`` to ``scan_out[35]``
+
+A shift through every chain of the final netlists is simulated by ``make
+netsim-scan-bank`` and ``make netsim-scan-top``.
 
 Memory BIST
 -----------
