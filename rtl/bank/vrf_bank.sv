@@ -330,8 +330,18 @@ module vrf_bank
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Checks hold only once a reset has been seen, because a random start
+  // state can break them before the pipelined reset arrives.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && bk_busy) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && bk_busy) begin
       assert (rd_valid == '0 && wr_valid == '0 && !commit_valid && !abort_valid);
     end
   end

@@ -29,6 +29,16 @@ module vrf_tags
   input  logic [1:0][LEVEL_BITS-1:0]              update_level
 );
 
+  // Checks hold only once a reset has been seen, because a random start
+  // state can break them before the pipelined reset arrives.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [ENTRIES-1:0][LEVELS-1:0]                  slot_valid;
   logic [ENTRIES-1:0][LEVELS-1:0][LEVEL_BITS-1:0]  slot_level;
   logic [ENTRIES-1:0][SLOT_BITS-1:0]               visible_slot;
@@ -97,7 +107,7 @@ module vrf_tags
     end
 
     always_ff @(posedge clk) begin
-      if (!rst && lookup_valid[s]) begin
+      if (reset_seen && !rst && lookup_valid[s]) begin
         assert (highest != '0 && (highest & (highest - LEVELS'(1))) == '0);
       end
     end
@@ -222,7 +232,7 @@ module vrf_tags
     end
 
     always_ff @(posedge clk) begin
-      if (!rst && written[r] && !hit[r]) begin
+      if (reset_seen && !rst && written[r] && !hit[r]) begin
         assert (free_any);
       end
     end
@@ -239,7 +249,7 @@ module vrf_tags
   // Command checks
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(commit_valid && abort_valid));
       if (commit_valid) begin
         assert (depth != '0 && mask == (8'd1 << depth));

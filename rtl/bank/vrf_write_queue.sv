@@ -22,6 +22,16 @@ module vrf_write_queue
   output logic                                    init_busy
 );
 
+  // Checks hold only once a reset has been seen, because a random start
+  // state can break them before the pipelined reset arrives.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int RANK_BITS = 2;
 
   logic [QUEUE_DEPTH-1:0]                        entry_valid;
@@ -257,7 +267,7 @@ module vrf_write_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (held - drained + pushed <= (RANK_BITS+1)'(QUEUE_DEPTH));
       assert ((push_valid & ~placed) == '0);
       if (init_active) begin
