@@ -510,7 +510,10 @@ Power grid
 
 M8 and M9 carry the top's supply grid, fed from a 50 um bump array with VDD and
 VSS alternating and no bump over the keep-out. M7 straps connect the grid to
-each bank's M6 straps.
+each bank's M6 straps. The bumps are taken as pads of 24 um, each over two M9
+straps of its rail, and the array is shifted east by less than a strap period
+so that every pad lands on its straps. This gives 19 VDD and 20 VSS bumps, fed
+at 152 and 160 points on M9 (``flow/vrf_top/bumps.py``).
 
 Budgets
 =======
@@ -729,6 +732,34 @@ Block         262,340             252,050
 The block figures count eight banks and the top. The placed top includes
 4,041 tap and end-cap cells, which its long rows need, and about 4,800
 repair buffers on the spine.
+
+The routed levels are larger, mostly by the scan port buffers, the clock
+trees and about 2,100 hold buffers in each bank, most of them on the scan
+chain hops. The planned sizes are corrected to the routed counts listed below
+(``make final-checks``), without fill cells. SLVT shares count logic cells.
+
+============  ==================  ==================  ====================
+Level         Routed, with taps   Logic cells         SLVT share
+============  ==================  ==================  ====================
+Bank          32,908              32,004              5.96%
+Top           17,380              13,339              9.27%
+Block         280,644             269,371             6.12%
+============  ==================  ==================  ====================
+
+The block count is 11.3% above the planned size of the first placement and
+26.4% above the estimate of 222,000.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a667ded. The first full pass through scan, clock
+trees, routing and sign-off at both levels called for one change. From a
+random start, the top's gate simulation evaluated the bank's assertions before
+the pipelined reset reached the bank, so they now wait until a reset has been
+seen. The change holds no synthesized logic, and the routed bank, built from
+the RTL before it, passes the rtl and equiv checks against the changed RTL.
+Later changes are made as ECOs on the routed databases, with any RTL change as
+a patch that the Makefile applies to a copy.
 
 Verification
 ============

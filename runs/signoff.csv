@@ -22,3 +22,27 @@ vrf_bank,setup_slack_ns,0.018737
 vrf_bank,synth_cells,32009
 vrf_bank,timed_endpoints,20250
 vrf_bank,wire_length_um,208629
+vrf_top,bench_cycles,2145
+vrf_top,bench_idle_end_ns,2371.4
+vrf_top,bench_idle_start_ns,149.4
+vrf_top,bench_read_latency_cycles,4
+vrf_top,bench_reads_per_cycle,6
+vrf_top,bench_restores_per_cycle,2
+vrf_top,bench_third_end_ns,2323.7
+vrf_top,bench_third_start_ns,101.7
+vrf_top,bench_workload_end_ns,2340.3
+vrf_top,bench_workload_start_ns,118.3
+vrf_top,bench_writes_per_cycle,3
+vrf_top,cell_area_um2,1545.26
+vrf_top,core_area_um2,98985.4
+vrf_top,die_area_um2,100471
+vrf_top,excepted_endpoints,30
+vrf_top,exceptions,14
+vrf_top,hold_slack_ns,-0.097758
+vrf_top,max_delays_ns,1.111
+vrf_top,period_ns,1.111
+vrf_top,power_mw,183.437
+vrf_top,setup_slack_ns,-0.031137
+vrf_top,synth_cells,6252
+vrf_top,timed_endpoints,13934
+vrf_top,wire_length_um,825782
