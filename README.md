@@ -41,8 +41,8 @@ power and the IR drop are estimates.
 | Bank outline | near 2:1 at 54% start | core 120.528 x 60.480 um (1.993), 53.3% start, 56.2% routed | `make final-checks` |
 | Top channels | at most 10 um | 7.776 um | `make final-checks` |
 | Keep-out | 20 x 20 um, between columns 3 and 4 | at (404.72, 103.12), no instance, pin or wire in it | `make final-checks` |
-| IR drop, per rail | 3% at 1.25 x full load (bank 0.5%, top 1.9% at full load) | bank 0.649%, top 3.23% at full load (`signoff`); the own drop at 1.25 x was not finished in this session | bank_signoff_2, top_signoff_1 |
-| Power, idle and one third | at most 15% and 45% of full load | full load 73.1 mW of standard cells (SAIF of the routed netlist at TT, 99.9% of pins annotated); idle and one third not finished in this session | `make power` |
+| IR drop, per rail | 3% at 1.25 x full load (bank 0.5%, top 1.9% at full load) | bank 0.649%, top 3.23% at full load (`signoff`); own drop at 1.25 x: top 2.06%, bank 0.81%, together 2.88% (VDD) | bank_signoff_2, top_signoff_1, `make ir` |
+| Power, idle and one third | at most 15% and 45% of full load | idle 5.23% and one third 33.35% of the full load's 73.06 mW of standard cells (SAIF of the routed netlists at TT, 99.86% of pins annotated); SRAMs 32 mW apart | `make power` |
 | DRC, LVS, router | none | bank 0, pass, 0; top 30 markers in 209 sampled windows, 3 shorts, 167 markers | bank_signoff_2, top_signoff_1 |
 | Scan | chains of one domain, at most 700 | 36 chains, longest 661, shift simulation passes on all | `make netsim-scan-bank netsim-scan-top` |
 | Four-state reset check | no control output unknown | pass at both levels | `make netsim-xcheck-bank netsim-xcheck-top` |
@@ -89,6 +89,10 @@ Open:
   entry that matched nothing (`--only crossings` passes).
 - The bank is SIGNOFF OPEN on its IR drop (0.649% against 0.5%), which needs a
   denser grid over the SRAMs and a new route.
+- The own IR drop at 1.25 times full load (`make ir`) misses each level's
+  share (top 2.06%, bank 0.81%), though the sum, 2.88%, lies under 3%.
+  `signoff`'s bank power takes the SRAM's Liberty power (13.8 mW for two)
+  where the own script takes the 2 mW estimate, so its top drop is higher.
 - Bank hold at FF is +1.4 ps alone and -4.6 ps in flat timing, below the
   margin that flat timing needs.
 - The top's stage stamps do not match its routed database, which was built by
