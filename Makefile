@@ -28,9 +28,14 @@ all: bank-handoff top-handoff
 # ----------------------------------------------------------------------------
 # Both levels to GDS and hand-off views, the sign-off command on each level,
 # then the project's own checks on the final netlists. Every step runs even
-# when an earlier one fails, and the summary counts them.
-SIGNOFF_JOBS  ?= 8
-SIGNOFF_STEPS := signoff-build signoff-bank signoff-top netsim netsim-saif power-ir analysis bank-clocks top-clocks
+# when an earlier one fails, and the summary counts them. Once the bank is
+# handed off, its sign-off and clock report run beside the top's flow, with
+# SIGNOFF_BANK_JOBS threads (the top's flow takes TOP_CORES), and the top's
+# sign-off runs beside the own checks, which take a thread or two each. The
+# top's sign-off starts once the bank's has ended, since it reads its verdict.
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_BANK_JOBS ?= 3
+SIGNOFF_LOG       := $(BUILD)/signoff-steps.txt
 
 signoff-build: bank-handoff top-handoff
 
@@ -40,16 +45,33 @@ signoff-bank: bank-handoff
 signoff-top: top-handoff
 	signoff run signoff/vrf_top.toml -j $(SIGNOFF_JOBS)
 
-signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "SIGNOFF STEP $$step: passed"; \
-	    else failed=$$((failed+1)); echo "SIGNOFF STEP $$step: FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# The same runs without their build prerequisites, for the steps below
+signoff-bank-run:
+	signoff run signoff/vrf_bank.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff signoff-build signoff-bank signoff-top
+signoff-top-run:
+	signoff run signoff/vrf_top.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_LOG); \
+	step() { \
+	  if $(MAKE) --no-print-directory "$$@"; then echo "SIGNOFF STEP $$1: passed" | tee -a $(SIGNOFF_LOG); \
+	  else echo "SIGNOFF STEP $$1: FAILED" | tee -a $(SIGNOFF_LOG); fi; \
+	}; \
+	date -u "+SIGNOFF START %F %T UTC"; \
+	step bank-handoff; \
+	{ step signoff-bank-run SIGNOFF_JOBS=$(SIGNOFF_BANK_JOBS); step bank-clocks; } & bank=$$!; \
+	step top-handoff; \
+	wait $$bank; \
+	step signoff-top-run & \
+	for each in netsim netsim-saif power-ir analysis top-clocks; do step $$each; done; \
+	wait; \
+	date -u "+SIGNOFF END %F %T UTC"; \
+	passed=$$(grep -c ': passed$$' $(SIGNOFF_LOG)); failed=$$(grep -c ': FAILED$$' $(SIGNOFF_LOG)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq 10
+
+.PHONY: signoff signoff-build signoff-bank signoff-top signoff-bank-run signoff-top-run
 
 # Each own check on a bad input, where it must fail
 selftest: netsim-selftest power-bad-inputs analysis-bad bank-clocks-fail top-bumps-fail

@@ -93,7 +93,7 @@ bank-cts: bank-place
 
 bank-grt: bank-cts
 	$(STAGE) $(BANK_STAMPS)/grt '$(BANK_DONT_USE)' \
-	  $(BANK_STAMPS)/cts '$(BANK_CONFIG)@Global route' \
+	  $(BANK_STAMPS)/cts '$(BANK_CONFIG)@Global route' flow/vrf_bank/grt_layers.tcl \
 	  -- sh -c "$(BANK_ORFS) clean_route && $(BANK_ORFS) do-grt"
 
 bank-route: bank-grt

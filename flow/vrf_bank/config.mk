@@ -87,7 +87,14 @@ export CTS_DETACH_PINS        = rclk wclk
 export CTS_MACRO_BUFFER       = BUFx4_ASAP7_75t_L
 export CTS_MACRO_TOLERANCE    = 20
 export REPAIR_SDC             = $(VRF_ROOT)/constraints/vrf_bank/func.sdc
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The floorplan stores the platform's layer capacities, so the bank's own are
+# set again right before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(VRF_ROOT)/flow/vrf_bank/grt_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -85,20 +85,12 @@ top-route: top-grt
 	  -- sh -c "rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* && \
 	            $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# Timing repair on the routed database with extracted parasitics. It reads
-# the filled route and writes the database that the final stage takes.
-.PHONY: top-eco
-top-eco: top-route
-	$(STAGE) $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' \
-	  $(TOP_STAMPS)/route flow/vrf_top/eco.tcl '$(TOP_CONFIG)@Clock tree' \
-	  -- sh -c "$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
-
 # The bank's GDS is merged into the top's, so it must exist first.
-top-final: top-eco
+top-final: top-route
 	@test -f $(BUILD)/vrf_bank/results/6_final.gds || \
 	  { echo "top-final: the routed bank GDS build/vrf_bank/results/6_final.gds does not exist"; exit 1; }
 	$(STAGE) $(TOP_STAMPS)/final '$(TOP_DONT_USE)' \
-	  $(TOP_STAMPS)/eco '$(TOP_CONFIG)@Final' flow/vrf_top/final_prepare.tcl \
+	  $(TOP_STAMPS)/route '$(TOP_CONFIG)@Final' flow/vrf_top/final_prepare.tcl \
 	  $(BUILD)/vrf_bank/results/6_final.gds \
 	  -- sh -c "rm -f $(TOP_RESULTS)/6_* && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
