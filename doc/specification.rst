@@ -453,6 +453,13 @@ the bank. The visible registers and read multiplexers fill the middle, with the
 output registers along the pin edge. Routing uses M1 to M6, and the supply pins
 of the bank are its M6 straps.
 
+The bank's grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um and M6
+straps of 0.288 um every 5.4 um. The SRAM's supply pins are M4 bars across the
+macro; M5 straps of 0.12 um every 1.35 um over each macro join them to the M6
+straps. At the first pitch of 2.7 um the drop at the macro's supply was 0.65%
+at full load, over the bank's share; the run record "Grid IR 1" gives
+the comparison.
+
 Top
 ---
 
@@ -509,11 +516,16 @@ Power grid
 ----------
 
 M8 and M9 carry the top's supply grid, fed from a 50 um bump array with VDD and
-VSS alternating and no bump over the keep-out. M7 straps connect the grid to
-each bank's M6 straps. The bumps are taken as pads of 24 um, each over two M9
-straps of its rail, and the array is shifted east by less than a strap period
-so that every pad lands on its straps. This gives 19 VDD and 20 VSS bumps, fed
-at 152 and 160 points on M9 (``flow/vrf_top/bumps.py``).
+VSS alternating and no bump over the keep-out. Their straps are 1.4 um wide and
+repeat every 6.25 um, an eighth of the bump pitch. M7 straps of 1.6 um every
+5.4 um, over the banks and the rest of the core alike, connect the grid to
+each bank's M6 straps and to the core's M6 straps; the top's signals use
+almost none of M7. The bumps are taken as pads of 24 um, and the array is
+shifted east by less than a strap period so that every pad lands on straps of
+its rail. This gives 19 VDD and 20 VSS bumps, fed at 304 and 320 points on M9
+(``flow/vrf_top/bumps.py``). The first grid (M7 of 0.544 um every 10.8 um,
+M8 and M9 of 1.6 um every 12.5 um) dropped 3.23% at full load against the
+top's share of 1.9% (run record "Grid IR 1").
 
 Budgets
 =======

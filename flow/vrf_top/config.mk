@@ -129,6 +129,10 @@ export HOLD_SLACK_MARGIN      = 10
 # are set again right before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(VRF_ROOT)/flow/vrf_top/grt_layers.tcl
 
+# Repairs that the routed top's sign-off asked for, with the global route's
+# parasitics, ahead of detailed routing.
+export POST_GLOBAL_ROUTE_TCL = $(VRF_ROOT)/flow/vrf_top/grt_repair.tcl
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

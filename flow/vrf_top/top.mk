@@ -76,7 +76,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt '$(TOP_DONT_USE)' \
-	  $(TOP_STAMPS)/cts '$(TOP_CONFIG)@Global route' flow/vrf_top/grt_layers.tcl \
+	  $(TOP_STAMPS)/cts '$(TOP_CONFIG)@Global route' flow/vrf_top/grt_layers.tcl flow/vrf_top/grt_repair.tcl \
 	  -- sh -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt"
 
 top-route: top-grt
