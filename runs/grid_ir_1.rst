@@ -37,11 +37,12 @@ SRAM grid (M5 over the macros)              VDD drop    VSS drop
 0.120 um every 2.700 um (stock, rebuilt)    0.65%       0.67% (*)
 0.120 um every 1.350 um                     0.41%       0.67% (*)
 0.120 um every 0.900 um                     0.39%       0.67% (*)
-0.240 um                                    refused (PDN-0114: not a legal M5 width)
+0.240 um                                    refused     refused
 ==========================================  ==========  ==========
 
-(*) the north-row artifact of the rebuilt grid; the SRAM's own VSS node
-followed VDD. The 1.35 um pitch was taken: it doubles the M4 to M5 cuts and
+0.240 um straps were refused (PDN-0114: not a legal M5 width). (*) the
+north-row artifact of the rebuilt grid; the SRAMs' own VSS nodes read 4.49 mV
+(0.64%), 2.46 mV (0.35%) and 2.16 mV (0.31%) on the three grids. The 1.35 um pitch was taken: it doubles the M4 to M5 cuts and
 leaves M5 over the macros three quarters free.
 
 3. Top
@@ -51,17 +52,17 @@ The worst nodes were the bank pins in the east of each bank row, each bank
 drawing the 21.1 mW of its own run. Global routing of top_route_3 put 886 of
 763,615 M7 tracks to use, so M7 is free for supply.
 
-=========================================================================  ==========
-Grid (changes on the stock grid)                                           VDD drop
-=========================================================================  ==========
-o: stock, rebuilt                                                          3.23%
-p: M7 over the banks every 5.4 um (0.544 um)                               2.64%
-q: M8 and M9 2.0 um wide                                                   2.86%
-r: p and q                                                                 2.29%
-s: r with M7 over the banks 1.6 um wide                                    1.91%
-t: s with the core's M7 also 1.6 um every 5.4 um                           1.89%
-u: t with M8 and M9 1.4 um wide every 6.25 um (an eighth of the bump pitch) 1.53% (VSS 1.11%)
-=========================================================================  ==========
+===========================================================================  ==================
+Grid (changes on the stock grid)                                             VDD drop
+===========================================================================  ==================
+o: stock, rebuilt                                                            3.23%
+p: M7 over the banks every 5.4 um (0.544 um)                                 2.64%
+q: M8 and M9 2.0 um wide                                                     2.86%
+r: p and q                                                                   2.29%
+s: r with M7 over the banks 1.6 um wide                                      1.91%
+t: s with the core's M7 also 1.6 um every 5.4 um                             1.89%
+u: t with M8 and M9 1.4 um wide every 6.25 um (an eighth of the bump pitch)  1.53% (VSS 1.11%)
+===========================================================================  ==================
 
 M8 and M9 3.2 um wide were refused (PDN-0107: at most 2.0 um), and 2.0 um
 straps every 6.25 um too (PDN-0175: a pitch of at least 7.2 um). Grid u was

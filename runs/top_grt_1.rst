@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. top_grt_repair_1.rst  Repairs after global routing of the top, first run
+.. top_grt_1.rst  Repairs after global routing of the top, first run
 .. ----------------------------------------------------------------------------
 
-====================================================
-Top GRT repair 1: the global-route hook on the top
-====================================================
+==================================================
+Top GRT 1: repairs after global routing, first run
+==================================================
 
 1. Run
 ======
