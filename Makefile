@@ -33,6 +33,8 @@ all: bank-handoff top-handoff
 # SIGNOFF_BANK_JOBS threads (the top's flow takes TOP_CORES), and the top's
 # sign-off runs beside the own checks, which take a thread or two each. The
 # top's sign-off starts once the bank's has ended, since it reads its verdict.
+# Flat timing and the final checks are steps of their own, so that a timing
+# miss does not keep the size and floorplan checks from running.
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_BANK_JOBS ?= 3
 SIGNOFF_LOG       := $(BUILD)/signoff-steps.txt
@@ -64,12 +66,12 @@ signoff:
 	step top-handoff; \
 	wait $$bank; \
 	step signoff-top-run & \
-	for each in netsim netsim-saif power-ir analysis top-clocks; do step $$each; done; \
+	for each in netsim netsim-saif power-ir flat-timing final-checks top-clocks; do step $$each; done; \
 	wait; \
 	date -u "+SIGNOFF END %F %T UTC"; \
 	passed=$$(grep -c ': passed$$' $(SIGNOFF_LOG)); failed=$$(grep -c ': FAILED$$' $(SIGNOFF_LOG)); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 10
+	test $$failed -eq 0 && test $$passed -eq 11
 
 .PHONY: signoff signoff-build signoff-bank signoff-top signoff-bank-run signoff-top-run
 

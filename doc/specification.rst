@@ -517,8 +517,9 @@ Power grid
 
 M8 and M9 carry the top's supply grid, fed from a 50 um bump array with VDD and
 VSS alternating and no bump over the keep-out. Their straps are 1.4 um wide and
-repeat every 6.25 um, an eighth of the bump pitch. M7 straps of 1.6 um every
-5.4 um, over the banks and the rest of the core alike, connect the grid to
+repeat every 6.25 um, an eighth of the bump pitch. M7 straps of 0.544 um every
+2.7 um (the deck allows 0.64 um at most), over the banks and the rest of the
+core alike, connect the grid to
 each bank's M6 straps and to the core's M6 straps; the top's signals use
 almost none of M7. The bumps are taken as pads of 24 um, and the array is
 shifted east by less than a strap period so that every pad lands on straps of

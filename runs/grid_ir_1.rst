@@ -76,3 +76,14 @@ bumps with 304 points and 20 VSS bumps with 320.
 Both grids are judged again by the whole sign-off of the rebuilt levels
 (release_1), where they are built before routing. The V7 arrays between the
 wider M7 and M8 straps have no explicit cut pitch and are judged there by drc.
+
+5. After release_1
+==================
+
+In release_1, built before routing, grid u read 1.465% (VDD) and 0.940%
+(VSS) at the top and the bank's SRAM grid 0.448% and 0.416%. The M7 straps
+of 1.6 um broke the deck's maximum width of a vertical M7 wire (M7.W.2,
+0.64 um) 465 times. Grid w keeps u but puts M7 straps of 0.544 um every 2.7 um;
+rebuilt on the routed top of release_1 with sign-off's IR script of that run,
+it read 1.48% on VDD and 1.24% on VSS. Grid w is in the floorplan since; no
+whole flow has run with it yet.

@@ -15,18 +15,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 pairs repeat every 6.25 um, an eighth of the 50 um bump pitch,
 # so that every bump lands on straps of each rail. The top's signals leave
 # M7 almost free (886 of 763,615 tracks in global routing of top_route_3),
-# so M7 carries wide straps at 5.4 um. With M7 at 0.544 um every 10.8 um and
-# M8 and M9 at 1.6 um every 12.5 um, the drop from the bumps to the bank
-# pins was 3.23% on VDD at full load against the top's 1.9% share; with this
-# grid rebuilt on the same routed top, sign-off's IR script read 1.53% on VDD
-# and 1.11% on VSS.
+# so M7 straps repeat every 2.7 um, at 0.544 um: the deck allows a vertical
+# M7 wire 0.64 um wide at most (M7.W.2, 465 markers on straps of 1.6 um in
+# release_1). With M7 every 10.8 um and M8 and M9 of 1.6 um every 12.5 um the
+# drop from the bumps to the bank pins was 3.23% on VDD at full load, against
+# the top's 1.9% share. This grid, rebuilt on the routed top of release_1,
+# read 1.48% on VDD and 1.24% on VSS with sign-off's IR script (run record
+# "Grid IR 1").
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.6   -spacing 0.448 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 2.7  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.4   -spacing 1.6   -pitch 6.25 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.4   -spacing 1.6   -pitch 6.25 -offset 4.0
 
@@ -48,7 +50,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps over each bank join them to the M8 grid above.
 define_pdn_grid -name bank -macro -cells vrf_bank -voltage_domains CORE -halo {0.0 0.0 0.0 0.0} -grid_over_boundary
 
-add_pdn_stripe -grid bank -layer M7 -width 1.6 -spacing 0.448 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.448 -pitch 2.7 -offset 2.0
 
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid bank -layers {M7 M8}
