@@ -10,18 +10,18 @@ vrf_bank,bench_third_start_ns,101.7
 vrf_bank,bench_workload_end_ns,2340.3
 vrf_bank,bench_workload_start_ns,118.3
 vrf_bank,bench_writes_per_cycle,3
-vrf_bank,cell_area_um2,3808.94
-vrf_bank,core_area_um2,7289.53
-vrf_bank,die_area_um2,7472.89
+vrf_bank,cell_area_um2,3961.39
+vrf_bank,core_area_um2,7315.66
+vrf_bank,die_area_um2,7499.49
 vrf_bank,excepted_endpoints,0
 vrf_bank,exceptions,3
-vrf_bank,hold_slack_ns,0.001439
+vrf_bank,hold_slack_ns,0.007451
 vrf_bank,period_ns,1.111
-vrf_bank,power_mw,21.1255
-vrf_bank,setup_slack_ns,0.018737
-vrf_bank,synth_cells,32009
+vrf_bank,power_mw,20.9863
+vrf_bank,setup_slack_ns,0.021556
+vrf_bank,synth_cells,32387
 vrf_bank,timed_endpoints,20250
-vrf_bank,wire_length_um,208629
+vrf_bank,wire_length_um,196599
 vrf_top,bench_cycles,2145
 vrf_top,bench_idle_end_ns,2371.4
 vrf_top,bench_idle_start_ns,149.4
