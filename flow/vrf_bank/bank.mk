@@ -113,18 +113,31 @@ bank-final: bank-route
 # ----------------------------------------------------------------------------
 # Each corner is written in a session of its own, from the routed bank with
 # its extracted parasitics and from the functional SDC without driving cells.
-BANK_CORNERS := slow typical fast
+# A session writes the inputs' setup and hold at one input transition, and
+# view_tables.py joins a corner's sessions into tables over the transitions
+# below (ps), so that the top reads the block's first stages at the
+# transition that its nets give. Inputs carry a max_transition of
+# BANK_VIEW_MAX_SLEW, the cells' own limit; the clock pin is taken at the
+# 30 ps that the top's bank clock tree gives (27 to 35 ps at SS, release_1).
+BANK_CORNERS         := slow typical fast
+BANK_VIEW_SLEWS      := 10 60 150 320 600
+BANK_VIEW_CLOCK_SLEW := 30
+BANK_VIEW_MAX_SLEW   := 320
+BANK_VIEW_JOBS       ?= 5
+BANK_VIEW_SETTINGS   := $(BANK_CORNERS) / $(BANK_VIEW_SLEWS) / $(BANK_VIEW_CLOCK_SLEW) / $(BANK_VIEW_MAX_SLEW)
 
-# Views of one database, each corner in its own session
+# Views of one database
 bank_views = mkdir -p $(BANK_BUILD)/abstract && \
   grep -v set_driving_cell constraints/vrf_bank/func.sdc > $(BANK_BUILD)/abstract/views.sdc && \
-  $(foreach corner,$(BANK_CORNERS),$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-    RUN_LOG_NAME_STEM=abstract_$(corner) VIEW_CORNER=$(corner) VIEW_DB=$(CURDIR)/$(BANK_RESULTS)/$(1) $(2) \
-    VIEW_SDC=$(CURDIR)/$(BANK_BUILD)/abstract/views.sdc VIEW_DIR=$(CURDIR)/$(BANK_BUILD)/abstract &&) true
+  flow/common/views.sh $(CURDIR)/$(BANK_BUILD)/abstract vrf_bank '$(BANK_CORNERS)' '$(BANK_VIEW_SLEWS)' \
+    $(BANK_VIEW_CLOCK_SLEW) $(BANK_VIEW_JOBS) $(BANK_VIEW_MAX_SLEW) $(CURDIR)/$(BANK_BUILD)/abstract/views.sdc -- \
+    env $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl VIEW_DB=$(CURDIR)/$(BANK_RESULTS)/$(1) $(2) \
+    VIEW_SDC=$(CURDIR)/$(BANK_BUILD)/abstract/views.sdc
 
 bank-abstract: bank-final
-	$(STAGE) $(BANK_STAMPS)/abstract '$(BANK_CORNERS)' \
+	$(STAGE) $(BANK_STAMPS)/abstract '$(BANK_VIEW_SETTINGS)' \
 	  $(BANK_STAMPS)/final constraints/vrf_bank/func.sdc flow/common/abstract.tcl \
+	  flow/common/views.sh flow/common/view_tables.py \
 	  -- sh -c "$(call bank_views,6_final.odb,VIEW_SPEF=$(CURDIR)/$(BANK_RESULTS)/6_final.spef)"
 
 # CI times the synthesized top against views of the placed bank, with an
@@ -197,3 +210,32 @@ bank-ci: bank-modes
 	  START_DB=$(BANK_RESULTS)/2_floorplan.odb \
 	  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(BANK_ORFS) print-$(key) | sed -n 's/^$(key): //p'))
 	signoff run signoff/vrf_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BANK_EARLY_OUT)
+
+# ----------------------------------------------------------------------------
+# View tables on bad inputs
+# ----------------------------------------------------------------------------
+# view_tables.py must stop on two sessions that did not apply their input
+# transition (equal values) and on sessions of different blocks.
+VIEWS_BAD := $(BUILD)/views-bad
+view_lib = printf '%s\n' 'library (x) {' '  lu_table_template(template_1) {' '  }' \
+  '    pin("$(1)") {' '      direction : input;' '      timing() {' '        timing_type : setup_rising;' \
+  '        rise_constraint(scalar) {' '          values("$(2)");' '        }' '      }' '    }' '}' > $(3)
+
+.PHONY: views-bad
+views-bad:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@$(call view_lib,d,-50.0,$(VIEWS_BAD)/a.lib)
+	@$(call view_lib,d,-50.0,$(VIEWS_BAD)/b.lib)
+	@$(call view_lib,e,-20.0,$(VIEWS_BAD)/c.lib)
+	@$(call view_lib,d,-20.0,$(VIEWS_BAD)/d.lib)
+	@python3 flow/common/view_tables.py --slews '10 320' --max-transition 320 --out $(VIEWS_BAD)/ok.lib \
+	  $(VIEWS_BAD)/a.lib $(VIEWS_BAD)/d.lib > $(VIEWS_BAD)/ok.log 2>&1 || { echo "views-bad: good input failed"; exit 1; }
+	@grep -q 'max_transition : 320;' $(VIEWS_BAD)/ok.lib && grep -q 'values("-50.00000, -20.00000")' $(VIEWS_BAD)/ok.lib \
+	  || { echo "views-bad: good input gave no table"; exit 1; }
+	@if python3 flow/common/view_tables.py --slews '10 320' --max-transition 320 --out $(VIEWS_BAD)/same.lib \
+	  $(VIEWS_BAD)/a.lib $(VIEWS_BAD)/b.lib > $(VIEWS_BAD)/same.log 2>&1; then echo "views-bad: equal sessions passed"; exit 1; fi
+	@grep -q 'did not apply it' $(VIEWS_BAD)/same.log || { echo "views-bad: equal sessions failed for another reason"; exit 1; }
+	@if python3 flow/common/view_tables.py --slews '10 320' --max-transition 320 --out $(VIEWS_BAD)/other.lib \
+	  $(VIEWS_BAD)/a.lib $(VIEWS_BAD)/c.lib > $(VIEWS_BAD)/other.log 2>&1; then echo "views-bad: other block passed"; exit 1; fi
+	@grep -q 'differs from' $(VIEWS_BAD)/other.log || { echo "views-bad: other block failed for another reason"; exit 1; }
+	@echo "views-bad: equal sessions and another block's session stopped view_tables.py as expected"

@@ -143,19 +143,25 @@ top-decks: top-final
 # Hand-off
 # ----------------------------------------------------------------------------
 # Each Liberty view is written in a session of its own, from the routed top
-# with its extracted parasitics and the functional SDC without driving cells.
+# with its extracted parasitics and the functional SDC without driving cells,
+# one session for each input transition, joined into tables by
+# view_tables.py as for the bank (bank.mk, Views for the top).
 TOP_HANDOFF := $(BUILD)/handoff/vrf_top
+TOP_VIEW_JOBS ?= 5
+TOP_VIEW_SETTINGS := $(TOP_CORNERS) / $(BANK_VIEW_SLEWS) / $(BANK_VIEW_CLOCK_SLEW) / $(BANK_VIEW_MAX_SLEW)
 
 .PHONY: top-abstract top-handoff
 top-abstract: top-final
-	$(STAGE) $(TOP_STAMPS)/abstract '$(TOP_CORNERS)' \
+	$(STAGE) $(TOP_STAMPS)/abstract '$(TOP_VIEW_SETTINGS)' \
 	  $(TOP_STAMPS)/final constraints/vrf_top/func.sdc flow/common/abstract.tcl \
+	  flow/common/views.sh flow/common/view_tables.py \
 	  -- sh -c "mkdir -p $(TOP_BUILD)/abstract && \
 	            grep -v set_driving_cell constraints/vrf_top/func.sdc > $(TOP_BUILD)/abstract/views.sdc && \
-	            $(foreach corner,$(TOP_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	              RUN_LOG_NAME_STEM=abstract_$(corner) VIEW_CORNER=$(corner) \
+	            flow/common/views.sh $(CURDIR)/$(TOP_BUILD)/abstract vrf_top '$(TOP_CORNERS)' '$(BANK_VIEW_SLEWS)' \
+	              $(BANK_VIEW_CLOCK_SLEW) $(TOP_VIEW_JOBS) $(BANK_VIEW_MAX_SLEW) $(CURDIR)/$(TOP_BUILD)/abstract/views.sdc -- \
+	              env $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	              VIEW_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
-	              VIEW_SDC=$(CURDIR)/$(TOP_BUILD)/abstract/views.sdc VIEW_DIR=$(CURDIR)/$(TOP_BUILD)/abstract &&) true"
+	              VIEW_SDC=$(CURDIR)/$(TOP_BUILD)/abstract/views.sdc"
 
 top-handoff: top-abstract
 	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
