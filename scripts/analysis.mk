@@ -145,7 +145,7 @@ analysis-bad:
 	sed 's/^set clk_period  1111$$/set clk_period  300/' constraints/vrf_top/func.sdc > $(ANALYSIS_BAD)/func_300ps.sdc
 	sed -e 's/^slvt_share_max = .*/slvt_share_max = 0.01/' -e 's/^channel_max_um = .*/channel_max_um = 1.0/' \
 	  scripts/final_checks.toml > $(ANALYSIS_BAD)/limits.toml
-	sed -E 's/^(Block +[0-9,]+ +)[0-9,]+/\1100,000/' doc/specification.rst > $(ANALYSIS_BAD)/specification.rst
+	sed '/^Block /y/0123456789/1111111111/' doc/specification.rst > $(ANALYSIS_BAD)/specification.rst
 	sed -e 's/^stitched .*/stitched   = true/' -e 's/^chains .*/chains     = 5/' flow/vrf_bank/targets.toml \
 	  > $(ANALYSIS_BAD)/bank_targets.toml
 	$(call expect_failure,flat_missing_spef, \

@@ -107,23 +107,28 @@ def specification_sizes(path):
             estimate = int(match.group(1).replace(",", ""))
             break
 
-    # Simple table whose header holds the placed count
+    # The latest correction stands: the routed counts where the section has
+    # them, else those of the first placement. A simple table whose header
+    # holds the column gives the Block row's figure.
     planned = None
-    for index, line in enumerate(lines):
-        if "Placed, with taps" not in line or index == 0:
-            continue
-        border = lines[index - 1]
-        spans = [match.span() for match in re.finditer(r"=+", border)]
-        column = next(number for number, (start, end) in enumerate(spans)
-                      if line[start:end].strip().startswith("Placed, with taps"))
-        for row in lines[index + 1:]:
-            if row.startswith("Block"):
-                start, end = spans[column]
-                cell = row[start:end].strip()
-                if re.fullmatch(r"[\d,]+", cell):
-                    planned = int(cell.replace(",", ""))
-                break
-        break
+    for title in ("Routed, with taps", "Placed, with taps"):
+        for index, line in enumerate(lines):
+            if title not in line or index == 0:
+                continue
+            border = lines[index - 1]
+            spans = [match.span() for match in re.finditer(r"=+", border)]
+            column = next(number for number, (start, end) in enumerate(spans)
+                          if line[start:end].strip().startswith(title))
+            for row in lines[index + 1:]:
+                if row.startswith("Block"):
+                    start, end = spans[column]
+                    cell = row[start:end].strip()
+                    if re.fullmatch(r"[\d,]+", cell):
+                        planned = (int(cell.replace(",", "")), title.split(",")[0].lower())
+                    break
+            break
+        if planned:
+            break
     return estimate, planned
 
 
@@ -147,9 +152,11 @@ def check_size(bank, top, banks, spec, tolerance, report):
     if planned is None:
         report.result(False, "planned size", f"no planned block size found in {spec}")
         return
+    planned, stage = planned
     offset = block["no_fill"] / planned - 1
     report.result(abs(offset) <= tolerance, "planned size",
-                  f"{block['no_fill']} with taps against {planned:,} ({offset:+.1%}, limit {tolerance:.0%})")
+                  f"{block['no_fill']} with taps against the {stage} planned size {planned:,} "
+                  f"({offset:+.1%}, limit {tolerance:.0%})")
 
 
 # ----------------------------------------------------------------------------

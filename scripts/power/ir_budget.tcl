@@ -49,6 +49,7 @@ set lines {}
 lappend lines [format "Static IR drop at %s times full-load power, typical corner, supply %.2f V." \
                  [lindex [dict get $top VDD] 3] $supply]
 lappend lines "Drop is linear in current, so each full-load solution is scaled by that factor."
+lappend lines "Each level's share holds at full load, so its limit here is the share times the factor."
 lappend lines [format "Top: bank currents %.3f mW, top cells %.3f mW. Bank: copy %s, cells %.3f mW, SRAMs %.1f mW." \
                  [lindex [dict get $top banks_mw] 0] [lindex [dict get $top top_cells_mw] 0] \
                  [lindex [dict get $bank copy] 0] [lindex [dict get $bank cells_mw] 0] \
@@ -62,7 +63,8 @@ foreach net {VDD VSS} {
   lassign [dict get $top $net] top_mv bank_pin_mv top_pct factor
   lassign [dict get $bank $net] bank_mv bank_pct
   set sum_pct [expr {$top_pct + $bank_pct}]
-  foreach {level full_mv pct limit} [list top $top_mv $top_pct $top_max bank $bank_mv $bank_pct $bank_max \
+  foreach {level full_mv pct limit} [list top $top_mv $top_pct [expr {$top_max * $factor}] \
+                                           bank $bank_mv $bank_pct [expr {$bank_max * $factor}] \
                                            "top and bank" [expr {$top_mv + $bank_mv}] $sum_pct $total_max_pct] {
     set result [verdict $pct $limit]
     if {$result eq "FAIL"} {
