@@ -13,6 +13,7 @@ set view {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/*" visible false
   if {[info exists ::env(IMAGE_WIRES)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
   }
