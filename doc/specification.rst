@@ -585,6 +585,39 @@ and keeps the broadcast split. The spine figures are
 estimates until the top is routed, and the SRAM's delays come from its
 typical-corner model, derated by 10% instead of 5%.
 
+Timing views of the bank
+------------------------
+
+The top is timed against a Liberty view of the routed bank at each corner.
+OpenSTA's ``write_timing_model`` gives every input one setup and one hold value,
+taken at the input transition of its session, and leaves out the SDC's
+``set_timing_derate``. The spine reaches the banks with transitions of up to
+570 ps, so such a view read the bank's first stages too fast. Each corner is
+therefore written at input transitions of 10, 60, 150, 320 and 600 ps, with
+the clock pin at 30 ps (the bank clock tree gives 27 to 35 ps at SS), and the
+values are joined into tables over the input transition. The bank SDC's early
+and late derates (0.95 and 1.05) are added to every setup and hold value,
+counted on the latest register's clock latency, so a register with less is
+corrected slightly too much. Every input carries a ``max_transition`` of 320
+ps, the cells' own limit, so that the top repairs the nets into the banks.
+
+The views were compared with flat timing of the release_1 top, whose worst
+boundary paths are listed below.
+
+============================== ========= ========= =========
+Path (ps of slack)             Old view  New view  Flat
+============================== ========= ========= =========
+Broadcast into u_bank7, SS      +35.3     -53.3     -49.2
+Root gate wake of u_bank3, SS   +15.7     -32.3      -2.4
+Scan input of u_bank0 hold, FF   +7.2     -10.6     -10.5
+Read data from u_bank0 hold, FF +64.7     +70.7     +52.6
+============================== ========= ========= =========
+
+The wake path is read 30 ps too pessimistically, because its clock gate sits
+at the root of the tree. The output arcs hold one table for both analyses, so
+hold from the bank's outputs is read up to 35 ps too well; it has more than
+50 ps in flat timing.
+
 Power
 -----
 
