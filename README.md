@@ -16,37 +16,39 @@ in flip-flops and every version in two `fakeregfile_64x64` SRAM macros.
 
 ![Routed top level](runs/vrf_top_routed.png)
 
-The design is **not signed off**. One `make signoff` run from a clean
-checkout of commit 6be2a12 (run record `runs/release_1.rst`) built both levels
-to GDS and reached a verdict at both levels in every mode and corner. The bank
-is signed off: the whole `signoff` run on that layout, at commit 6756e23, gave
-**SIGNOFF PASS** (bank_signoff_3). The top gave SIGNOFF FAIL; its misses stand
-in `signoff/pending` and under "Open" below. The RTL is frozen at commit
-a667ded.
+The design is **not signed off**. The bank is signed off: the whole `signoff`
+run on the layout of release_1 (a clean `make signoff` of commit 6be2a12, run
+record `runs/release_1.rst`), at commit 6756e23, gave **SIGNOFF PASS**
+(bank_signoff_3). The top was routed again in top_route_5 (flow of commit
+e2fdb42, with the bank views of tables over the input transition) and gave
+SIGNOFF FAIL on three small timing and slew misses, which stand in
+`signoff/pending` and under "Open" below. The RTL is frozen at commit a667ded.
 
 ## Targets and results
 
-Figures are from release_1 (flow of commit 6be2a12, RTL a667ded) and, for the
-bank's verdict, bank_signoff_3 on the same layout. Timing is `signoff`'s, with
-extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty, at SS
-(0.63 V, 100 C), TT and FF. The SRAM has only a typical-corner model, so paths
-through it, its power and the IR drop are estimates.
+Bank figures are from release_1 and bank_signoff_3; top and block figures
+from top_route_5 and its own checks, on the routed bank of release_1. Timing is
+`signoff`'s, with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold
+uncertainty, at SS (0.63 V, 100 C), TT and FF. The SRAM has only a
+typical-corner model, so paths through it, its power and the IR drop are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench in both whole runs |
+| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench in every whole run |
 | Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF) | release_1, bank_signoff_3 |
-| Top timing, every mode and corner | slack >= 0 | setup +5.2 ps (func, bist SS); hold +5.0 ps; removal -89.5 ps in shift (open) | release_1 |
-| Flat timing across the hierarchy | slack >= 0 | setup -49.2 ps, hold -10.5 ps (func, bist), shift hold -96.4 ps (open) | release_1, `make flat-timing` |
-| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.465% (VDD) | release_1 |
-| IR drop at 1.25 x full load (own) | 3% | 1.467% VDD, 1.368% VSS | release_1, `make ir` |
-| Power, idle and one third | 15% and 45% | 5.15% and 33.94% of 72.03 mW of standard cells | release_1, `make power` |
-| DRC, LVS, router | none | bank 0, pass, 0; top 465 M7.W.2 markers (open), pass, 0 | release_1 |
-| Clock slew | 60 ps | bank 29.1 ps; top 78.0 ps at one register (open) | release_1 |
-| SLVT share | at most 28% | bank 5.55%, top 9.44%, block 5.72% | `make final-checks` on release_1 |
-| Instances | planned 252,050 +-15% | 299,184 with taps (+18.7%, open) | `make final-checks` on release_1 |
-| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains) | release_1, `make netsim` |
-| Coverage, mutants | 90% | 100% lines and branches | both whole runs |
+| Top timing, every mode and corner | slack >= 0 | setup -11.2 ps (func, bist SS, one input path, open); hold +3.7 ps; removal -3.5 ps in shift at FF (open) | top_route_5 |
+| Flat timing across the hierarchy | slack >= 0 | setup -11.2 ps (the same top path, open), hold +2.8 ps; every bank boundary met | top_route_5, `make flat-timing` |
+| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.481% (VDD) | bank_signoff_3, top_route_5 |
+| IR drop at 1.25 x full load (own) | 3% | 1.520% VDD, 1.502% VSS | top_route_5, `make ir` |
+| Power, idle and one third | 15% and 45% | 5.14% and 34.00% of 72.94 mW of standard cells | top_route_5, `make power` |
+| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | bank_signoff_3, top_route_5 |
+| Clock slew | 60 ps | bank 29.1 ps; top 32.7 ps | bank_signoff_3, top_route_5 |
+| Slew, capacitance | 320 ps | bank met; top 5 pins over at SS, worst 371 ps (open) | top_route_5 |
+| SLVT share | at most 28% | bank 5.55%, top 11.28%, block 5.83% | `make final-checks` on top_route_5 |
+| Instances | routed plan 280,644 +-15% | 300,469 with taps (+7.1%) | `make final-checks` on top_route_5 |
+| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains) | top_route_5, `make netsim` |
+| Coverage, mutants | 90% | 100% lines and branches | every whole run |
 
 ## Status
 
@@ -55,6 +57,11 @@ Closed:
 - RTL of both levels, frozen at commit a667ded; reference model, vectors,
   Murphi models; testbench with coverage of 100% at both levels.
 - The bank: SIGNOFF PASS (bank_signoff_3, whole run, lock compared).
+- The top's M7 width DRC, reset removal at SS and TT, the clock leaf and the
+  levels check (top_route_4 and top_route_5).
+- Bank timing views that agree with flat timing at the inputs within 4 ps
+  (tables over the input transition, with the SDC's derates; run record
+  views_1), and flat timing of every bank boundary.
 - `make signoff` from a clean checkout to a verdict at both levels
   (release_1, 4 h 24 min on 12 threads), and the own checks of what `signoff`
   does not measure, each seen to fail on a bad input (`make selftest`).
@@ -62,24 +69,18 @@ Closed:
 
 Open (each in `signoff/pending` with figure and cause):
 
-- Top removal in shift (-89.5 ps, reset synchronizers), slew on 16 spine pins,
-  one clock leaf at 78.0 ps. The global-route hook of commit bfd50ee repairs all
-  three at global route (run record top_grt_1) but has not run in a whole flow.
-- Top DRC: M7 straps of 1.6 um broke M7.W.2 (465 markers); narrowed to 0.544 um
-  every 2.7 um in commit 6756e23 (1.48% drop on the rebuilt grid), not yet
-  through a whole flow.
-- Top `levels`: release_1's bank run was FAIL on a stale pending row and its
-  recorded figures; the bank now passes, and the top needs a whole rerun.
-- Flat timing: broadcast setup -49.2 ps and scan-in hold -10.5 ps, which the
-  bank views read 85 and 18 ps more optimistically.
-- Instance count +18.7% on the placed plan; the final-checks script reads the
-  placed table, not the routed correction of the specification.
-- The own IR script compares the 1.25-times drop with the full-load bank
-  share (0.562% against 0.5%), stricter than the specification.
+- Top setup -11.2 ps at SS on the core-port input wr_addr[9] to
+  u_port.rf_ready, where three hold buffers take 134 ps; the global-route
+  repair could not reach its margin there.
+- Top removal -3.5 ps in shift at FF on two reset synchronizer flops, met at
+  global route with 10 ps of margin and lost in detailed routing.
+- Top slew over 320 ps on 5 spine pins at SS (worst 371 ps) and 1 at TT.
+- These three need a repair on the routed top; the one tried so far rerouted
+  the whole design (top_eco_1).
 - Top mutant 18 survives (believed unreachable, no proof run); the SRAM has
-  only a typical-corner model.
-- The top's routed picture (`runs/vrf_top_routed.png`) shows cells and macros
-  of release_1 without wires.
+  only a typical-corner model. The bank views read hold from the bank's
+  outputs up to 35 ps too well (one table for both analyses); flat timing
+  covers it.
 
 ## Layout of the repository
 
