@@ -615,8 +615,8 @@ Read data from u_bank0 hold, FF +64.7     +70.7     +52.6
 
 The wake path is read 30 ps too pessimistically, because its clock gate sits
 at the root of the tree. The output arcs hold one table for both analyses, so
-hold from the bank's outputs is read up to 35 ps too well; it has more than
-50 ps in flat timing.
+hold from the bank's outputs is read up to 38 ps too well, and is judged by
+flat timing.
 
 Power
 -----

@@ -82,9 +82,14 @@ extraction brought to -11.2 ps.
 =============
 
 Flat timing FAIL on func and bist at SS (-11.2 ps, the path above), every
-other session PASS; the view sessions of this run read the hand-off copy of
-the old bank views, which ``make top-handoff`` does not refresh (``make
-signoff`` makes the bank's hand-off first). Final checks PASS: SLVT bank
+other session PASS. ``make top-handoff`` does not refresh the bank's hand-off
+copy, so the view sessions were run again after ``make bank-handoff`` (``make
+signoff`` makes the bank's hand-off first). On the new views the bank inputs
+agree with flat timing within 3.2 ps (broadcast setup at SS +2.0 ps flat,
+-1.2 ps on the views), the wake path is read 29 ps too pessimistically, and
+hold from the bank outputs up to 38 ps too well (read data at SS, +2.8 ps
+flat, +37.6 ps on the views).
+Final checks PASS: SLVT bank
 5.55%, top 11.28%, block 5.83%; 300,469 instances with taps, +7.1% on the
 routed planned size of 280,644; channels 7.776 um; keep-out clean. Scan of 36
 top and 4 bank chains, four-state reset and BIST on the flat netlist PASS.

@@ -208,3 +208,20 @@ top-ci: top-reports
 	  START_DB=$(TOP_RESULTS)/2_floorplan.odb \
 	  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(TOP_ORFS) print-$(key) | sed -n 's/^$(key): //p'))
 	signoff run signoff/vrf_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT)
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed top
+# ----------------------------------------------------------------------------
+# Not yet a stage of the chain: its database is timed by 'signoff run --only
+# slack,electrical' in a checkout of its own (run record top_eco_2).
+# ECO_SLEW_PINS are the pins that sign-off lists over the slew limit.
+TOP_ECO       := $(TOP_BUILD)/eco
+ECO_SLEW_PINS ?=
+
+.PHONY: top-eco-vt
+top-eco-vt: top-final
+	mkdir -p $(TOP_ECO)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+	  ECO_DB_IN=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	  ECO_SDC=$(CURDIR)/constraints/vrf_top/func.sdc ECO_SLEW_PINS='$(ECO_SLEW_PINS)' \
+	  ECO_DB_OUT=$(CURDIR)/$(TOP_ECO)/6_final.odb
