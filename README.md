@@ -22,7 +22,9 @@ record `runs/release_1.rst`), at commit 6756e23, gave **SIGNOFF PASS**
 (bank_signoff_3). The top was routed again in top_route_5 (flow of commit
 e2fdb42, with the bank views of tables over the input transition) and gave
 SIGNOFF OPEN: 27 checks passed, and slack and electrical are open on three
-small misses, which stand in `signoff/pending` and under "Open" below. The RTL is frozen at commit a667ded.
+small misses, which stand in `signoff/pending` and under "Open" below.
+No clean `make signoff` has run since release_1: top_route_5 and its own
+checks ran from the working checkout. The RTL is frozen at commit a667ded.
 
 ## Targets and results
 
@@ -73,7 +75,7 @@ Open (each in `signoff/pending` with figure and cause):
   u_port.rf_ready, where three hold buffers take 134 ps; the global-route
   repair could not reach its margin there.
 - Top removal -3.5 ps in shift at FF on two reset synchronizer flops, met at
-  global route with 10 ps of margin and lost in detailed routing.
+  global route (+11.7 ps) and lost in detailed routing.
 - Top slew over 320 ps on 5 spine pins at SS (worst 371 ps) and 1 at TT.
 - Threshold swaps on the routed top (`make top-eco-vt`, run record
   top_eco_2) close the setup miss in sign-off (+10.4 ps) and three of the slew
