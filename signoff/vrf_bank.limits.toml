@@ -30,3 +30,8 @@ period_ns = 1.111              # 900 MHz at SS 0.63 V 100 C
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]   # hold, setup
+
+# Outline at RTL freeze: 121.824 x 61.560 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7500

@@ -77,3 +77,8 @@ min = 2.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: 542.592 x 185.760 um die, two rows of four banks
+[[goal]]
+figure = "die_area_um2"
+max = 100800

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 FLOW_HOME      ?= /opt/orfs/flow
-NUM_CORES      ?= 8
+NUM_CORES      ?= 12
 BANK_BUILD     := $(BUILD)/vrf_bank
 BANK_STAMPS    := $(BANK_BUILD)/stamps
 BANK_RESULTS   := $(BANK_BUILD)/results

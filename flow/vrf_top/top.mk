@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
-TOP_CORES     ?= 8
+TOP_CORES     ?= 11
 TOP_BUILD     := $(BUILD)/vrf_top
 TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_RESULTS   := $(TOP_BUILD)/results
