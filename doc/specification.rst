@@ -392,7 +392,23 @@ bank branch are then balanced with delay buffers at their roots to the bank
 view's clock insertion, so that the top's registers and the banks' registers
 see the clock within about 10 ps of each other, about 670 ps after the ports.
 Skew and insertion at the port registers are reported by
-``scripts/clock_report.tcl`` (``make bank-clocks``, ``make top-clocks``).
+``scripts/clock_report.tcl`` (``make bank-clocks``, ``make top-clocks``, and
+``make top-clocks-cts`` on the placement estimate after the tree).
+
+Port delays count from the mean clock arrival of the registers, so every
+branch of the top's tree is held near it. Before the trees are balanced, the
+registers behind each of the eleven clock gates on ``clk`` are compared with
+the ungated registers, and a gate whose registers are more than 10 ps early
+gets delay buffers ahead of its clock pin. An input path is derated over the
+whole latency at both ends, because its input delay refers to the mean
+arrival and shares no clock path with the capturing register. At about 700
+ps of insertion this costs about 70 ps of setup at SS and 40 ps of hold at FF
+on every input. A hold buffer on the start of an input's fanout, which the
+long path to ``u_port.rf_ready`` shares with short paths to the broadcast
+registers, then takes setup that routing no longer returns. Hold is therefore
+repaired with a margin of 10 ps, and every hold buffer must leave 80 ps of
+setup on the paths through it (``HOLD_SETUP_GUARD``), so that it goes on the
+short branch.
 
 Floorplan
 =========
@@ -512,6 +528,16 @@ M7, which crosses the banks vertically.
 The flow places the outline, pins and keep-out from these settings and the
 bank's own outline, and the placed figures are recorded with the runs.
 
+The spine nets are wire-limited. On a segment driven by a repeater the slew
+grows with the square of its length, and at SS the placement estimate gave
+250 to 320 ps on segments of 165 to 200 um behind BUFx3 repeaters. Detailed
+routing then added up to 30%, which took five pins over the 320 ps limit in
+top_route_5. The repeaters are therefore spaced by length after placement:
+no wire runs more than 120 um between a driver and its loads
+(``SPINE_REPEATER_SPACING``), which at the same estimate gives at most about
+200 ps and leaves the 30% for routing. This adds about 1,150 repeaters, and
+the worst spine segment at placement falls from 318 to 205 ps.
+
 Power grid
 ----------
 
@@ -617,6 +643,30 @@ The wake path is read 30 ps too pessimistically, because its clock gate sits
 at the root of the tree. The output arcs hold one table for both analyses, so
 hold from the bank's outputs is read up to 38 ps too well, and is judged by
 flat timing.
+
+Routed repair
+-------------
+
+Estimates before detailed routing leave a few small misses that only the
+extracted parasitics show. The top's flow therefore repairs the routed
+database before the fill cells go in, with the parasitics extracted in a
+session of its own (extraction rewrites the wires that the router reads) and
+read for the slow and the fast corner. The repairs are made in this order:
+
+1. Cells on setup paths under 10 ps are swapped to SLVT, where their hold
+   slack stays over 3 ps. The three thresholds share one layout, so a swap
+   moves no pin.
+2. Every pin whose slew at SS is over 280 ps gets an SLVT driver, then a
+   stronger one, and then a buffer halfway between its driver and itself.
+3. Hold is repaired in the functional mode with a margin of 3 ps, and hold and
+   removal in shift with a margin of 15 ps, each keeping 10 ps of setup on
+   the paths through the new buffers.
+
+New and resized cells are legalized with every other cell locked, the nets on
+them lose their wires, and global and detailed routing run incrementally, so
+that only those nets are routed again. The stage writes its own database
+(``5_2_eco.odb``), from which the fill cells, the final database, the GDS and
+the views are built. The bank needs no such stage.
 
 Power
 -----

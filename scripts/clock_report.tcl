@@ -8,8 +8,13 @@ set corner  $::env(CLOCK_CORNER)
 set report  $::env(CLOCK_REPORT)
 set skipped [expr {[info exists ::env(CLOCK_SKIP_PORTS)] ? $::env(CLOCK_SKIP_PORTS) : {}}]
 
+# CLOCK_SPEF=placement reads a database before routing with the placement
+# estimate, to compare trees at the clock tree stage. The clock wires are
+# then estimated on M5, as the tree builder does, since the platform's clock
+# estimate of 51 ohm/um makes far leaves up to 80 ps later than routed.
+set estimate [expr {$::env(CLOCK_SPEF) eq "placement"}]
 foreach name {CLOCK_DB CLOCK_SPEF CLOCK_SDC} {
-  if {![file exists $::env($name)]} {
+  if {!($estimate && $name eq "CLOCK_SPEF") && ![file exists $::env($name)]} {
     error "$name $::env($name) does not exist"
   }
 }
@@ -21,7 +26,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_DB)
-read_spef $::env(CLOCK_SPEF)
+if {$estimate} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]

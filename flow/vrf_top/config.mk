@@ -92,8 +92,11 @@ export SETUP_SLACK_MARGIN  = 0
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT        = 100
-export POST_RESIZE_TCL        = $(VRF_ROOT)/flow/common/repair_place.tcl
+export POST_RESIZE_TCL        = $(VRF_ROOT)/flow/vrf_top/spine_repeaters.tcl
 export PLACE_SETUP_MARGIN     = 20
+
+# Longest wire between repeaters (um), from the spine's slew at SS
+export SPINE_REPEATER_SPACING = 120
 export POST_DETAIL_PLACE_TCL  = $(VRF_ROOT)/flow/common/connect_supplies.tcl
 
 # Cells that belong to no region are moved out of the register region,
@@ -121,6 +124,11 @@ export TOP_SDC                = $(VRF_ROOT)/flow/vrf_top/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
+# Setup slack (ps) that a hold buffer must leave on every path through it,
+# above the 60 ps that input paths lose from the clock tree estimate to
+# global routing
+export HOLD_SETUP_GUARD       = 80
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -130,8 +138,14 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL = $(VRF_ROOT)/flow/vrf_top/grt_layers.tcl
 
 # Repairs that the routed top's sign-off asked for, with the global route's
-# parasitics, ahead of detailed routing.
-export POST_GLOBAL_ROUTE_TCL = $(VRF_ROOT)/flow/vrf_top/grt_repair.tcl
+# parasitics, ahead of detailed routing. They replace the stock repairs of
+# the stage, whose hold buffers keep no setup slack.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(VRF_ROOT)/flow/vrf_top/grt_repair.tcl
+
+# Removal margin (ps) of the reset synchronizers in shift, for the loss in
+# detailed routing (15 ps in top_route_5)
+export RESET_HOLD_MARGIN     = 25
 
 # ----------------------------------------------------------------------------
 # Detailed route

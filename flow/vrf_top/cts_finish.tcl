@@ -141,6 +141,108 @@ foreach pin [concat $tree_pins [lsort -dictionary [lmap pin [get_pins u_bank*/cl
 }
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The port delays count from the mean clock arrival of all registers, so a
+# branch that is early loses setup on its input paths and a late one draws
+# hold buffers onto them. The tree builder balances the branches behind the
+# clock gates against the ungated registers on its own estimate. Each gate
+# whose registers are early gets delay buffers ahead of its clock pin until
+# they are within the tolerance of the ungated registers.
+
+# Register clock pins below a net, through buffers and inverters. A clock
+# gate stops the walk and is listed apart, and the banks are left out.
+proc clock_sinks {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc mean_arrival {pins corner} {
+  set times [lmap pin $pins {pin_arrival $pin $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+estimate_parasitics -placement
+lassign [clock_sinks $clock_net] ungated gates
+set gate_sinks [dict create]
+foreach gate $gates {
+  lassign [clock_sinks [[$gate findITerm GCLK] getNet]] registers nested
+  if {[llength $nested]} {
+    utl::error FLW 951 "cts_finish.tcl: clock gate [$gate getName] drives another clock gate"
+  }
+  if {[llength $registers]} {
+    dict set gate_sinks [$gate getName] $registers
+  }
+}
+
+proc gate_balance {gate_sinks ungated corner tolerance rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $ungated $corner]
+    set early {}
+    dict for {name registers} $gate_sinks {
+      set gate_arrival [mean_arrival $registers $corner]
+      utl::info FLW 952 [format "gate round %d: %s, %d registers at %.1f ps, ungated %.1f ps" \
+        $round $name [llength $registers] $gate_arrival $target]
+      if {$target - $gate_arrival > $tolerance} {
+        lappend early $name
+      }
+    }
+    if {![llength $early]} {
+      return $added
+    }
+    foreach name $early {
+      set pin [get_pins $name/CLK]
+      lassign [[$block findInst $name] getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name gate_balance_$added -net_name gate_balance_${added}_net
+      incr added
+    }
+  }
+  utl::error FLW 953 "cts_finish.tcl: gated branches not balanced after $rounds rounds"
+}
+
+proc gate_report {stage gate_sinks ungated corner} {
+  estimate_parasitics -placement
+  set line [format "%s: ungated %.1f ps" $stage [mean_arrival $ungated $corner]]
+  dict for {name registers} $gate_sinks {
+    append line [format ", %s %.1f" [lindex [split $name .] end-1] [mean_arrival $registers $corner]]
+  }
+  utl::info FLW 955 $line
+}
+
+set added [gate_balance $gate_sinks $ungated $corner 10.0 12]
+utl::info FLW 954 "gated branches balanced with $added delay buffers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tree balance
 # ----------------------------------------------------------------------------
 
@@ -219,6 +321,7 @@ if {$round == 60} {
 utl::info FLW 949 [format "trees balanced with %d delay buffers at %.1f ps" $stages $target]
 global_connect
 detailed_placement
+gate_report "after tree balance" $gate_sinks $ungated $corner
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -228,13 +331,16 @@ detailed_placement
 # only now, so the constraints are read again before repair.
 # With a stand-in bank latency the views' hold arcs are void, so only setup
 # is repaired then.
+# Hold buffers keep HOLD_SETUP_GUARD of setup slack on every path through
+# them, so that they go on the short branch of an input rather than on a
+# segment that it shares with a long path.
 source $::env(TOP_SDC)
 estimate_parasitics -placement
-if {[info exists ::env(BANK_CLOCK_LATENCY)] && $::env(BANK_CLOCK_LATENCY) ne ""} {
-  repair_timing_helper -setup
-} else {
-  repair_timing_helper
+repair_timing_helper -setup
+if {![info exists ::env(BANK_CLOCK_LATENCY)] || $::env(BANK_CLOCK_LATENCY) eq ""} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD) -verbose
 }
 detailed_placement
 global_connect
+gate_report "after repair" $gate_sinks $ungated $corner
 report_clock_latency -include_internal_latency

@@ -5,19 +5,21 @@
 # The whole sign-off of the first routed top (top_signoff_1) found what the
 # stock repairs at global route leave:
 #   - setup -31.1 ps at SS on the BIST compare path, where the flow read
-#     +0.8 ps from global-route parasitics: a margin of ECO_SETUP_MARGIN;
+#     +0.8 ps from global-route parasitics: a margin of GRT_SETUP_MARGIN;
 #   - 11 pins of long spine nets over the 320 ps slew limit: a slew margin;
 #   - one clock sink 76 um from its buffer at 106.9 ps (limit 60 ps): a clock
-#     sink over ECO_CLOCK_SLEW gets a buffer of its own;
+#     sink over GRT_CLOCK_SLEW gets a buffer of its own;
 #   - removal -97.8 ps on the reset synchronizers and hold -7.6 ps from rst_n
 #     in shift, a mode that the flow does not time: hold repair with test_mode
 #     held high and the tester's minimum input delay of 0 on rst_n and aresetn.
 # The changes are then legalized and routed globally, as the stock stage does
 # after its own repairs.
 
-set ::grt_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 40}]
-set ::grt_clock_slew   [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55}]
+set ::grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 40}]
+set ::grt_clock_slew   [expr {[info exists ::env(GRT_CLOCK_SLEW)] ? $::env(GRT_CLOCK_SLEW) : 55}]
 set ::grt_hold_margin  $::env(HOLD_SLACK_MARGIN)
+set ::grt_hold_guard   $::env(HOLD_SETUP_GUARD)
+set ::grt_reset_margin $::env(RESET_HOLD_MARGIN)
 
 proc grt_report {stage} {
   utl::info FLW 980 "grt_repair: $stage"
@@ -61,7 +63,7 @@ utl::info FLW 983 "$leaf clock sinks buffered"
 # Setup and hold in the flow's constraints
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::grt_hold_margin -verbose
+repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_hold_guard -verbose
 grt_report "after setup and hold repair"
 
 # ----------------------------------------------------------------------------
@@ -81,7 +83,7 @@ set_input_delay {*}[at_mean_arrival aclk] -min 0 [get_ports aresetn]
 unset_path_exceptions -hold -from [get_ports {rst_n aresetn}]
 grt_report "resets in shift, before repair"
 report_checks -path_delay min -digits 1 -format end -group_path_count 4
-repair_timing -hold -hold_margin $::grt_hold_margin -verbose
+repair_timing -hold -hold_margin $::grt_reset_margin -setup_margin $::grt_hold_guard -verbose
 grt_report "resets in shift, after repair"
 
 # OpenSTA can neither replace nor remove an input delay with a reference pin,

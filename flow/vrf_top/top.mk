@@ -41,7 +41,7 @@ TOP_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-reports top-ci
 
 # The bank is a black box here, so only its port list matters to synthesis.
 top-synth: $(TOP_BANK_VIEWS)
@@ -61,7 +61,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan $(TOP_BANK_VIEWS)
 	$(STAGE) $(TOP_STAMPS)/place '$(TOP_DONT_USE)' \
-	  $(TOP_STAMPS)/floorplan $(TOP_BANK_FILES) $(TOP_CONFIG)@Placement flow/common/repair_place.tcl \
+	  $(TOP_STAMPS)/floorplan $(TOP_BANK_FILES) $(TOP_CONFIG)@Placement flow/common/repair_place.tcl flow/vrf_top/spine_repeaters.tcl \
 	  flow/common/connect_supplies.tcl flow/common/scan_chains.tcl flow/vrf_top/scan.tcl \
 	  -- sh -c "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place"
 
@@ -83,14 +83,36 @@ top-route: top-grt
 	$(STAGE) $(TOP_STAMPS)/route '$(TOP_DONT_USE)' \
 	  $(TOP_STAMPS)/grt '$(TOP_CONFIG)@Detailed route' \
 	  -- sh -c "rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* && \
-	            $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	            $(TOP_ORFS) do-5_2_route"
+
+# Repair on the routed database with extracted parasitics: threshold swaps,
+# sizing and buffers, then incremental global and detailed routing of the
+# touched nets only. Its database 5_2_eco.odb takes the fill cells, and the
+# final stage, the GDS and the views are built from it.
+TOP_ECO_SDC      := constraints/vrf_top/func.sdc
+TOP_ECO_SETTINGS := ECO_SLEW_LIMIT=280 ECO_SETUP_MARGIN=10 ECO_HOLD_GUARD=3 ECO_HOLD_MARGIN=15
+
+top-eco: top-route
+	$(STAGE) $(TOP_STAMPS)/eco '$(TOP_DONT_USE) $(TOP_ECO_SETTINGS)' \
+	  $(TOP_STAMPS)/route '$(TOP_CONFIG)@Detailed route' flow/vrf_top/eco_extract.tcl flow/vrf_top/eco_route.tcl \
+	  flow/vrf_top/grt_layers.tcl $(TOP_ECO_SDC) \
+	  -- sh -c "rm -f $(TOP_RESULTS)/5_2_eco.* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* && \
+	            $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	              ECO_DB_IN=$(CURDIR)/$(TOP_RESULTS)/5_2_route.odb ECO_SPEF_OUT=$(CURDIR)/$(TOP_RESULTS)/5_2_route.spef && \
+	            $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	              ECO_DB_IN=$(CURDIR)/$(TOP_RESULTS)/5_2_route.odb ECO_SPEF_IN=$(CURDIR)/$(TOP_RESULTS)/5_2_route.spef \
+	              ECO_DB_OUT=$(CURDIR)/$(TOP_RESULTS)/5_2_eco.odb ECO_SPEF_OUT=$(CURDIR)/$(TOP_RESULTS)/5_2_eco.spef \
+	              ECO_SDC=$(CURDIR)/$(TOP_ECO_SDC) $(TOP_ECO_SETTINGS) && \
+	            $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco_fill.tcl RUN_LOG_NAME_STEM=5_5_eco_fill \
+	              ECO_DB_IN=$(CURDIR)/$(TOP_RESULTS)/5_2_eco.odb && \
+	            $(TOP_ORFS) do-5_route do-5_route.sdc"
 
 # The bank's GDS is merged into the top's, so it must exist first.
-top-final: top-route
+top-final: top-eco
 	@test -f $(BUILD)/vrf_bank/results/6_final.gds || \
 	  { echo "top-final: the routed bank GDS build/vrf_bank/results/6_final.gds does not exist"; exit 1; }
 	$(STAGE) $(TOP_STAMPS)/final '$(TOP_DONT_USE)' \
-	  $(TOP_STAMPS)/route '$(TOP_CONFIG)@Final' flow/vrf_top/final_prepare.tcl \
+	  $(TOP_STAMPS)/eco '$(TOP_CONFIG)@Final' flow/vrf_top/final_prepare.tcl \
 	  $(BUILD)/vrf_bank/results/6_final.gds \
 	  -- sh -c "rm -f $(TOP_RESULTS)/6_* && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
@@ -120,7 +142,14 @@ TOP_CLOCKS    = CLOCK_SDC=$(CURDIR)/constraints/vrf_top/func.sdc CLOCK_SKIP_PORT
   CLOCK_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef
 TOP_PHYSICAL ?= $(BUILD)/flow-top/so_phys
 
-.PHONY: top-clocks top-image-routed top-physical top-decks
+.PHONY: top-clocks top-clocks-cts top-image-routed top-physical top-decks
+
+# The tree after the clock tree stage, on the placement estimate
+top-clocks-cts: top-cts
+	rm -f $(TOP_BUILD)/reports/clocks_cts.rpt
+	$(foreach corner,$(TOP_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clocks_cts_$(corner) CLOCK_CORNER=$(corner) $(TOP_CLOCKS) CLOCK_SPEF=placement \
+	  CLOCK_DB=$(CURDIR)/$(TOP_RESULTS)/4_cts.odb CLOCK_REPORT=$(CURDIR)/$(TOP_BUILD)/reports/clocks_cts.rpt &&) true
 top-clocks: top-final
 	rm -f $(TOP_BUILD)/reports/clocks.rpt
 	$(foreach corner,$(TOP_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
@@ -208,20 +237,3 @@ top-ci: top-reports
 	  START_DB=$(TOP_RESULTS)/2_floorplan.odb \
 	  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(TOP_ORFS) print-$(key) | sed -n 's/^$(key): //p'))
 	signoff run signoff/vrf_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT)
-
-# ----------------------------------------------------------------------------
-# Threshold swaps on the routed top
-# ----------------------------------------------------------------------------
-# Not yet a stage of the chain: its database is timed by 'signoff run --only
-# slack,electrical' in a checkout of its own (run record top_eco_2).
-# ECO_SLEW_PINS are the pins that sign-off lists over the slew limit.
-TOP_ECO       := $(TOP_BUILD)/eco
-ECO_SLEW_PINS ?=
-
-.PHONY: top-eco-vt
-top-eco-vt: top-final
-	mkdir -p $(TOP_ECO)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vrf_top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
-	  ECO_DB_IN=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
-	  ECO_SDC=$(CURDIR)/constraints/vrf_top/func.sdc ECO_SLEW_PINS='$(ECO_SLEW_PINS)' \
-	  ECO_DB_OUT=$(CURDIR)/$(TOP_ECO)/6_final.odb
