@@ -14,6 +14,7 @@ include flow/vrf_top/top.mk
 include tb/netlist.mk
 include scripts/power.mk
 include scripts/analysis.mk
+include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Top targets
@@ -76,7 +77,7 @@ signoff:
 .PHONY: signoff signoff-build signoff-bank signoff-top signoff-bank-run signoff-top-run
 
 # Each own check on a bad input, where it must fail
-selftest: netsim-selftest power-bad-inputs analysis-bad bank-clocks-fail top-bumps-fail views-bad
+selftest: netsim-selftest power-bad-inputs analysis-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad
 
 .PHONY: selftest
 

@@ -1027,3 +1027,47 @@ read_latency_cycles          4       At most 5
 restores_per_cycle           2.000   At least 2
 rf_ready after rst_n         15      Cycles after the release, no limit
 ============================ ======= ==========================================
+
+Formal proof
+------------
+
+The restore lookup in ``vrf_tags`` takes the valid slot with the highest level,
+and its default value is used only for a register with no valid slot. A
+SymbiYosys proof (``make formal-restore``) shows that this never happens after
+reset. It covers mutant 18 of the top's mutant run, an inverted bit of that
+default, which the sign-off command leaves as a survivor because its own proof
+does not finish on the flat top. The proof runs on one ``vrf_bank`` in its own
+RTL, with the clock gates modelled as latches, and leaves every pin free except
+for the rules that the top keeps at the bank pins, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule at the bank pins
+     - Source
+   * - ``bc_depth`` is below ``LEVELS``. ``bc_commit`` and ``bc_abort`` are
+       never high together. ``bc_mask`` holds bit *D* alone for a commit with
+       *D* >= 1, bits *L* to 7 for an abort with 1 <= *L* <= *D*, and zero
+       otherwise.
+     - Interface, sections 4.4 and 10
+   * - After a commit ``bc_depth`` is *D-1* and after an abort *L-1*. Otherwise
+       it stays or rises by one, because an open reaches the bank only as a
+       higher depth.
+     - Interface, section 4.4
+   * - While ``rst_n`` is low and in the cycle after it rises, ``bc_depth`` is
+       zero and no request is presented, because the pin is one register
+       behind the top's own reset.
+     - Interface, sections 6.1 and 10
+   * - No read, write, commit or abort is presented while ``bk_busy`` is high
+       or in the cycle after an abort.
+     - Interface, sections 4.6 and 10
+
+The goal is not inductive by itself. It is proved by induction over one clock
+cycle together with invariants on every register, each proved as well: a valid
+version at level 0, distinct valid levels no higher than the depth, and, outside
+a restore, a visible slot that holds the highest version. The proof takes about
+80 s, and a cover run in the same target reaches a restore to level 3 from
+reset in 25 s, so the rules leave restores possible. Without the busy rule
+(``make formal-restore-bad``) the proof fails, because a commit at depth 1
+during the restore after an abort to level 1 frees every version of a register.

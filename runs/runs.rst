@@ -40,6 +40,7 @@ views_1         LEVELS 6  bank views rewritten   n.a.                       n.a.
 top_route_4     LEVELS 6  whole flow, sign-off   -36.0 / +1050.7 / -36.0    -69      -4.5      0         0        SIGNOFF FAIL on stale rows, bank inputs
 top_route_5     LEVELS 6  whole flow, sign-off   -11.2 / +1076.6 / -11.2    -12      -3.5      0         0        SIGNOFF OPEN, slack and slew
 top_eco_2       LEVELS 6  threshold swaps        +10.4 / +1076.6 / +10.4    0        -3.5      n.a.      n.a.     100 swaps, 2 slew pins left, no GDS
+mutant_18       LEVELS 6  lookup default proved  n.a.                       n.a.     n.a.      n.a.      n.a.     survivor 18 unreachable, 78 s proof
 ==============  ========  =====================  =========================  =======  ========  ========  =======  ========================================
 
 The records are ``bank_place_1.rst`` (with 1a and 1b), ``bank_checks_1.rst``,
@@ -47,8 +48,8 @@ The records are ``bank_place_1.rst`` (with 1a and 1b), ``bank_checks_1.rst``,
 the tree run bank_cts_1), ``bank_signoff_1.rst``, ``bank_signoff_2.rst``,
 ``top_route_1.rst``, ``top_route_2.rst``, ``top_route_3.rst``,
 ``top_signoff_1.rst``, ``grid_ir_1.rst``, ``top_eco_1.rst``, ``top_grt_1.rst``,
-``release_1.rst``, ``views_1.rst``, ``top_route_4.rst``, ``top_route_5.rst`` and
-``top_eco_2.rst``. The pictures are ``vrf_bank_placed.png``,
+``release_1.rst``, ``views_1.rst``, ``top_route_4.rst``, ``top_route_5.rst``,
+``top_eco_2.rst`` and ``mutant_18.rst``. The pictures are ``vrf_bank_placed.png``,
 ``vrf_top_placed.png``, ``vrf_bank_routed.png`` and ``vrf_top_routed.png``.
 ``signoff.csv`` holds the main figures of the whole sign-off runs, written by
 ``signoff run --record``.

@@ -68,6 +68,10 @@ Closed:
   (release_1, 4 h 24 min on 12 threads), and the own checks of what `signoff`
   does not measure, each seen to fail on a bad input (`make selftest`).
 - CI (`.ci/run`, which calls `make ci`).
+- Top mutant 18, an inverted bit of the restore lookup's default in the bank
+  (`rtl/bank/vrf_tags.sv`, line 102), is proved unreachable by induction
+  (`make formal-restore`, 78 s, run record mutant_18). `signoff` still lists it
+  as its one survivor, because its own proof does not finish on the flat top.
 
 Open (each in `signoff/pending` with figure and cause):
 
@@ -81,10 +85,9 @@ Open (each in `signoff/pending` with figure and cause):
   top_eco_2) close the setup miss in sign-off (+10.4 ps) and three of the slew
   pins; the removal and two slew pins need buffers, so a repair with routing.
   The one tried so far rerouted the whole design (top_eco_1).
-- Top mutant 18 survives (believed unreachable, no proof run); the SRAM has
-  only a typical-corner model. The bank views read hold from the bank's
-  outputs up to 38 ps too well (one table for both analyses); flat timing
-  covers it (read data hold +2.8 ps flat at SS).
+- The SRAM has only a typical-corner model. The bank views read hold from the
+  bank's outputs up to 38 ps too well (one table for both analyses); flat
+  timing covers it (read data hold +2.8 ps flat at SS).
 
 ## Layout of the repository
 
@@ -94,6 +97,7 @@ Open (each in `signoff/pending` with figure and cause):
 | `tb/` | self-checking top-level testbench (Verilator), and `netlist/` for the gate-level checks |
 | `model/` | Python reference model, BIST golden signature, vector generator, Murphi models |
 | `tests/cases/` | vectors and directed cases written by the project |
+| `tests/formal/` | proof bench of the bank's restore lookup (SymbiYosys) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks by stage |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock report, scan and four-state simulation, flat timing, power and IR drop, final checks |
@@ -105,8 +109,9 @@ Open (each in `signoff/pending` with figure and cause):
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose verdict is the only sign-off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (`read_slang` built in), Verilator, Icarus Verilog, KLayout, Python 3 and,
-for `make model` only, Rumur (Debian package `rumur`). The ASAP7 PDK is read
+Yosys (`read_slang` built in), Verilator, Icarus Verilog, KLayout, Python 3,
+for `make model` only Rumur (Debian package `rumur`), and for the proof only
+SymbiYosys (`sby`) with Yices. The ASAP7 PDK is read
 where the flow installs it; none of its files are copied here.
 
 ## Use
@@ -120,6 +125,7 @@ where the flow installs it; none of its files are copied here.
 | `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing and final floorplan checks |
 | `make vectors`, `make vectors-check` | regenerates the vectors and golden signature, or checks the committed ones |
 | `make model` | runs the Murphi models (outside CI, about 4 minutes) |
+| `make formal-restore` | proves the restore lookup's default unreachable (outside CI, about 2 minutes) |
 | `make ci` | the CI checks; this is the test command that `.ci/run` calls |
 
 `build/` holds every result and is not committed.
