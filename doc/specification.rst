@@ -39,7 +39,9 @@ bank is placed with no parameter override.
 Every port, register and request rule is given in the interface document
 (*Versioned Speculation Register File: Interface*).
 This document gives the structure behind them, the floorplan, the clocking and
-the budgets.
+the budgets. The outline, supply, clocks, port budgets, test access and views
+that chip integration takes are given in the integration notes (*Versioned
+Speculation Register File: Integration*).
 
 Operation
 =========
@@ -550,7 +552,8 @@ each bank's M6 straps and to the core's M6 straps; the top's signals use
 almost none of M7. The bumps are taken as pads of 24 um, and the array is
 shifted east by less than a strap period so that every pad lands on straps of
 its rail. This gives 19 VDD and 20 VSS bumps, fed at 304 and 320 points on M9
-(``flow/vrf_top/bumps.py``). The first grid (M7 of 0.544 um every 10.8 um,
+(``flow/vrf_top/bumps.py``). The sites of the bumps are listed in the
+integration notes, section 3.2. The first grid (M7 of 0.544 um every 10.8 um,
 M8 and M9 of 1.6 um every 12.5 um) dropped 3.23% at full load against the
 top's share of 1.9% (run record "Grid IR 1").
 

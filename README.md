@@ -102,7 +102,7 @@ Open (each in `signoff/pending` with figure and cause):
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks by stage |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock report, scan and four-state simulation, flat timing, power and IR drop, final checks |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending items |
-| `doc/` | specification, interface and design review (reStructuredText) |
+| `doc/` | specification, interface, design review and integration notes (reStructuredText) |
 | `runs/` | table of runs, run records, layout pictures, `signoff.csv` (written by `signoff run --record`) |
 
 ## Tools
