@@ -137,8 +137,9 @@ Pin map
 Signal pins lie on the west and south edges only. Each pin is a rectangle at
 the die edge, 0.192 x 0.024 um on M4 or 0.024 x 0.192 um on M5, and the
 positions below are its centre. They follow from ``flow/vrf_top/pins.tcl`` on
-the outline of top_route_5 and were computed from that script, not read from
-the routed database. The edges are listed below.
+the outline of top_route_5. Every signal pin of the floorplan database of the
+full run that followed top_route_5, on the same outline, lies at the position
+given here. The edges are listed below.
 
 ======= ====== ===== =========================== ==========================
 Edge    Layer  Pins  Pitch                       Centres
@@ -248,10 +249,11 @@ Feed points of one bump      four M9 straps of its rail, four points on
 ============================ ============================================
 
 The sites on the outline of top_route_5 are listed below, with the net of
-each, north row first. They follow from ``bumps.py`` on that outline, and the
-feed points that they give are the ones in the ``[power]`` section of
-``signoff/vrf_top.toml``, which ``make top-bumps`` writes. The VDD site at
-(396.296, 117.880) would touch the keep-out and is left out.
+each, north row first. They follow from ``bumps.py`` on that outline, and on
+the M9 straps of the floorplan database named in section 2.3 they give exactly
+the feed points in the ``[power]`` section of ``signoff/vrf_top.toml``, which
+``make top-bumps`` writes. The VDD site at (396.296, 117.880) would touch the
+keep-out and is left out.
 
 ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 y \\ x  46.296  96.296  146.296 196.296 246.296 296.296 346.296 396.296 446.296 496.296
