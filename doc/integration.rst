@@ -645,8 +645,8 @@ are listed below.
        cells, because the kit has no layout for them
      - ``make top-final``
    * - ``vrf_top.lef``
-     - Abstract with signal pins, M9 supply pins and obstructions bloated over
-       the occupied layers
+     - Abstract with signal pins, M9 supply pins and one obstruction over the
+       whole outline on every layer
      - ``make top-abstract``
    * - ``vrf_top_slow.lib``, ``vrf_top_typical.lib``, ``vrf_top_fast.lib``
      - Timing views at SS, TT and FF
@@ -850,7 +850,8 @@ are rows of ``signoff/pending``.
    * - Top views without derates
      - ``view_tables.py`` finds no derate in the top's SDC (section 8.2),
        so the top's setup and hold values lack the OCV derates that the
-       bank's carry
+       bank's carry. In the views of the full run after top_route_5 every
+       joined value equals that of its single-transition session
      - Read the top's derates in ``view_tables.py`` and write the views again
    * - SRAM model
      - Typical corner only, no layout, power taken at 2 mW or at its Liberty
@@ -863,5 +864,7 @@ are rows of ``signoff/pending``.
      - Survives, believed unreachable, no proof run
      - A proof, or a test that kills it
    * - Keep-out in the abstract
-     - Whether the LEF shows the keep-out open on every layer was not checked
-     - Read the LEF before placing the sensor
+     - The LEF of the full run after top_route_5 obstructs the whole outline
+       on every layer, the keep-out included, so the abstract leaves no room
+       for the sensor
+     - An abstract with the keep-out cut out of its obstructions
