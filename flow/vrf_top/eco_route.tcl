@@ -32,18 +32,21 @@ set_propagated_clock [all_clocks]
 # As in the shift constraints: test_mode hands rst_n and aresetn to the reset
 # pins, and the tester's minimum input delay is 0 on both. OpenSTA cannot
 # remove an input delay with a reference pin, so only the case analysis and
-# the hold exception are switched back for the functional reports.
+# the hold exception are switched back for the functional reports. The ports
+# are passed by variable, because the SDC commands read their caller's line
+# as a list, which a braced name list before a bracket breaks.
+set reset_ports [get_ports {rst_n aresetn}]
 proc shift_mode {on} {
   if {$on} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
     set_input_delay {*}[at_mean_arrival aclk] -min 0 [get_ports aresetn]
-    unset_path_exceptions -hold -from [get_ports {rst_n aresetn}]
+    unset_path_exceptions -hold -from $::reset_ports
   } else {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_false_path -hold -from [get_ports {rst_n aresetn}]
+    set_false_path -hold -from $::reset_ports
   }
 }
 
@@ -139,10 +142,6 @@ utl::info FLW 995 "eco_route: [llength $swapped] cells to SLVT"
 # Slew
 # ----------------------------------------------------------------------------
 
-# From here on cells move or change size, so the global router follows the
-# changes and routes the touched nets again at the end.
-global_route -start_incremental
-set touched {}
 
 # The next stronger cell of the same function and threshold
 proc stronger {master} {
@@ -171,22 +170,31 @@ proc driver_of {pin} {
 }
 
 # Each pin over the goal gets, in turn: an SLVT driver, a stronger driver,
-# and a buffer halfway between its driver and itself.
-set buffers 0
+# and a buffer halfway between its driver and itself. The swaps come first,
+# ahead of the incremental global route, because a cell that changes master
+# while it runs loses its wires.
+set drivers {}
 foreach item [slew_pins $slew_limit] {
   set name [lindex $item 0]
-  if {[get_property [get_pins $name] slew_max] <= $slew_limit} continue
   set driver [driver_of $name]
   if {$driver eq ""} continue
   set inst [sta::sta_to_db_inst [$driver instance]]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-  set before [get_property [get_pins $name] slew_max]
-
+  lappend drivers [list $name $inst [get_property [get_pins $name] slew_max]]
   set new [twin $inst SL]
-  if {$new ne ""} {
+  if {$new ne "" && [$inst getName] ni $swapped} {
     $inst swapMaster $new
     lappend swapped [$inst getName]
   }
+}
+
+# From here on cells move or change size, so the global router follows the
+# changes and routes the touched nets again at the end.
+global_route -start_incremental
+set touched {}
+set buffers 0
+foreach item $drivers {
+  lassign $item name inst before
   while {[get_property [get_pins $name] slew_max] > $slew_limit} {
     set new [stronger [$inst getMaster]]
     if {$new eq ""} break
@@ -270,9 +278,23 @@ foreach net $nets {
 }
 utl::info FLW 999 "eco_route: [llength $touched] cells moved or new, [llength $nets] nets routed again"
 
+# The detailed router walks the whole die even for a few nets, and it finds
+# and mends markers of its own there, so it runs only when a net has no
+# wires.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
-  {*}[expr {[info exists ::env(OR_SEED)] ? [list -or_seed $::env(OR_SEED)] : {}}]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+utl::info FLW 987 "eco_route: $unrouted nets without wires"
+if {$unrouted} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
+    {*}[expr {[info exists ::env(OR_SEED)] ? [list -or_seed $::env(OR_SEED)] : {}}]
+} else {
+  utl::info FLW 988 "eco_route: no net changed, detailed routing skipped"
+}
 if {![design_is_routed]} {
   utl::error FLW 989 "eco_route: the design has unrouted nets"
 }
