@@ -17,9 +17,10 @@
 # and without the derates wrote the same values). The top derates the
 # block's output arcs as cells of its own, but not its setup and hold
 # values, so these get the derates of the block's SDC (--sdc, the lines
-# 'set_timing_derate -early E' and '-late L' without objects) here. With a
-# constraint C at the clock pin's latest tree path T (max_clock_tree_path,
-# rise), the data path is about C + T for setup and T - C for hold, so
+# 'set_timing_derate -early E' and '-late L' without objects, for cells and
+# nets alike) here. With a constraint C at the clock pin's latest tree path T
+# (max_clock_tree_path, rise), the data path is about C + T for setup and
+# T - C for hold, so
 #   setup  C + (L - 1)(C + T) + (1 - E) T
 #   hold   C + (L - 1) T + (1 - E)(T - C)
 # T is the latest register's latency, so a register with less is corrected
@@ -35,7 +36,7 @@ import sys
 PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{$')
 TYPE = re.compile(r'^\s*timing_type : (\S+);$')
 RELATED = re.compile(r'^\s*related_pin : "([^"]+)";$')
-DERATE = re.compile(r'^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$')
+DERATE = re.compile(r'^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)((?:\s+-(?:cell_delay|net_delay))*)\s*$')
 CONSTRAINT = re.compile(r'^(\s*)(rise|fall)_constraint\(scalar\) \{$')
 VALUES = re.compile(r'^\s*values\("([-0-9.eE+]+)"\);$')
 TEMPLATE = 'constraint_by_slew'
@@ -94,7 +95,7 @@ def parse(path):
 
 def derates(path):
     """Global early and late derates of an SDC, 1.0 where it sets none."""
-    found = {'early': 1.0, 'late': 1.0}
+    found = {(side, kind): 1.0 for side in ('early', 'late') for kind in ('cell_delay', 'net_delay')}
     if path:
         try:
             text = open(path).read()
@@ -103,8 +104,13 @@ def derates(path):
         for line in text.split('\n'):
             match = DERATE.match(line)
             if match:
-                found[match.group(1)] = float(match.group(2))
-    return found['early'], found['late']
+                kinds = re.findall(r'-(cell_delay|net_delay)', match.group(3)) or ['cell_delay', 'net_delay']
+                for kind in kinds:
+                    found[(match.group(1), kind)] = float(match.group(2))
+    for side in ('early', 'late'):
+        if found[(side, 'cell_delay')] != found[(side, 'net_delay')]:
+            fail(f'{path}: {side} derates of cells and nets differ, and a view takes one factor')
+    return found[('early', 'cell_delay')], found[('late', 'cell_delay')]
 
 
 def main():
