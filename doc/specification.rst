@@ -33,7 +33,7 @@ A register address ``a[6:0]`` selects bank ``a[2:0]`` and entry ``e = a[6:3]``,
 so consecutive registers fall in different banks. Version slot *s* of entry *e*
 lives in SRAM ``e[0]`` of its bank at address ``{e[3:1], s[2:0]}``. ``LEVELS``
 was planned at 8, accepts 6 to 8 and was set to 6 after the first synthesis
-(section 11). It is a constant of the package ``vrf_pkg``, because a hardened
+(section 12). It is a constant of the package ``vrf_pkg``, because a hardened
 bank is placed with no parameter override.
 
 Every port, register and request rule is given in the interface document
@@ -441,7 +441,7 @@ um\ :sup:`2`. The remaining 23,300 instances were taken as gates, buffers and
 clock gates of about 0.09 um\ :sup:`2` each on average (``NAND2xp33`` is 0.058
 and ``AO22x1`` 0.131 um\ :sup:`2`), about 2,100 um\ :sup:`2`. The first
 synthesis replaced these estimates with counts, and ``LEVELS`` was then set to 6
-(section 11). It gives 2,641 flip-flops and 3,459 um\ :sup:`2` of standard
+(section 12). It gives 2,641 flip-flops and 3,459 um\ :sup:`2` of standard
 cells, and swapping the flip-flops for scan flip-flops adds 2,641 x 0.073 = 193
 um\ :sup:`2`. The two macros take 2 x 8.36 x 28 = 468 um\ :sup:`2`. The bank's
 outline follows from the specification's starting utilization of 54% and an
@@ -462,7 +462,7 @@ a utilization of 0.538 of the free area, and a margin of 0.432 um at the sides
 and 0.54 um at the top and bottom gives a bank of 121.392 x 61.560 um.
 
 The bank has 267 input and 389 output pins, 656 in all, on its north long edge.
-They keep 8 um clear of both ends of the edge (section 8.2), which leaves about
+They keep 8 um clear of both ends of the edge (section 9.2), which leaves about
 105 um, or 0.160 um a pin. That is just over three M5 tracks (0.048 um pitch)
 for every pin. The macros lie flush in the south-west (``MY``) and south-east
 (``R0``) corners, away from the pin edge, because they sit only on the write
@@ -483,17 +483,17 @@ Top
 
 The top places two rows of four banks around a central spine, the south row in
 ``R0`` and the north row in ``MX``, so that every pin edge faces the spine. Its
-size is derived below from the bank of the first synthesis.
+size is derived below from the bank's outline at RTL freeze.
 
 ======================= ============ ===================================================
 Dimension               Size (um)    Derivation
 ======================= ============ ===================================================
 West port strip         30.240       Port registers and the turn of about 450 pin nets
                                      from the pin edge to the spine height
-Four bank columns       485.568      4 x 121.392
+Four bank columns       487.296      4 x 121.824
 Three channels          23.328       3 x 7.776, within the specification's 10 um
 Edge margins            1.728        2 x 0.864
-**Width**               **540.864**
+**Width**               **542.592**
 Two bank rows           123.120      2 x 61.560
 Spine                   60.480       20 um keep-out plus 40 um of tracks beside it
 Edge margins            2.160        2 x 1.080
@@ -514,7 +514,7 @@ The 20 x 20 um keep-out for the thermal sensor and process monitor lies in the
 spine over the channel between the third and fourth columns, against one row.
 It covers the last 6 um of the pin edges of the two banks beside it, so every
 bank keeps its pins at least 8 um from both ends of its pin edge. With the
-outline above it is placed at x = 404.72 to 424.72 um and y = 103.12 to 123.12
+outline above it is placed at x = 406.016 to 426.016 um and y = 103.12 to 123.12
 um, against the north row, with 40.48 um of spine open below it. The bump array
 places no bump over it.
 
@@ -633,14 +633,14 @@ ps, the cells' own limit, so that the top repairs the nets into the banks.
 The views were compared with flat timing of the release_1 top, whose worst
 boundary paths are listed below.
 
-============================== ========= ========= =========
-Path (ps of slack)             Old view  New view  Flat
-============================== ========= ========= =========
-Broadcast into u_bank7, SS      +35.3     -53.3     -49.2
-Root gate wake of u_bank3, SS   +15.7     -32.3      -2.4
-Scan input of u_bank0 hold, FF   +7.2     -10.6     -10.5
-Read data from u_bank0 hold, FF +64.7     +70.7     +52.6
-============================== ========= ========= =========
+================================ ========= ========= =========
+Path (ps of slack)               Old view  New view  Flat
+================================ ========= ========= =========
+Broadcast into u_bank7, SS        +35.3     -53.3     -49.2
+Root gate wake of u_bank3, SS     +15.7     -32.3      -2.4
+Scan input of u_bank0 hold, FF     +7.2     -10.6     -10.5
+Read data from u_bank0 hold, FF   +64.7     +70.7     +52.6
+================================ ========= ========= =========
 
 The wake path is read 30 ps too pessimistically, because its clock gate sits
 at the root of the tree. The output arcs hold one table for both analyses, so

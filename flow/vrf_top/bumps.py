@@ -11,7 +11,7 @@ import odb
 
 PITCH = 50.0
 PAD = 24.0
-KEEPOUT = (404.72, 103.12, 424.72, 123.12)
+KEEPOUT = (406.016, 103.12, 426.016, 123.12)
 POINT_STEP = 8.0
 BEGIN = "# Bump feed points, begin"
 END = "# Bump feed points, end"
