@@ -183,14 +183,25 @@ TOP_VIEW_SETTINGS := $(TOP_CORNERS) / $(BANK_VIEW_SLEWS) / $(BANK_VIEW_CLOCK_SLE
 top-abstract: top-final
 	$(STAGE) $(TOP_STAMPS)/abstract '$(TOP_VIEW_SETTINGS)' \
 	  $(TOP_STAMPS)/final constraints/vrf_top/func.sdc flow/common/abstract.tcl \
-	  flow/common/views.sh flow/common/view_tables.py \
+	  flow/common/views.sh flow/common/view_tables.py flow/vrf_top/lef_keepout.py flow/vrf_top/targets.toml \
 	  -- sh -c "mkdir -p $(TOP_BUILD)/abstract && \
 	            grep -v set_driving_cell constraints/vrf_top/func.sdc > $(TOP_BUILD)/abstract/views.sdc && \
 	            flow/common/views.sh $(CURDIR)/$(TOP_BUILD)/abstract vrf_top '$(TOP_CORNERS)' '$(BANK_VIEW_SLEWS)' \
 	              $(BANK_VIEW_CLOCK_SLEW) $(TOP_VIEW_JOBS) $(BANK_VIEW_MAX_SLEW) $(CURDIR)/$(TOP_BUILD)/abstract/views.sdc -- \
 	              env $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	              VIEW_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
-	              VIEW_SDC=$(CURDIR)/$(TOP_BUILD)/abstract/views.sdc"
+	              VIEW_SDC=$(CURDIR)/$(TOP_BUILD)/abstract/views.sdc && \
+	            python3 flow/vrf_top/lef_keepout.py $(TOP_BUILD)/abstract/vrf_top.lef flow/vrf_top/targets.toml"
+
+# The abstract without the keep-out in the targets must be refused.
+.PHONY: top-lef-bad
+top-lef-bad: top-abstract
+	mkdir -p $(TOP_BUILD)/fail
+	cp $(TOP_BUILD)/abstract/vrf_top.lef $(TOP_BUILD)/fail/vrf_top.lef
+	grep -v '^rect' flow/vrf_top/targets.toml | sed 's/^\[\[keepout\]\]//' > $(TOP_BUILD)/fail/no_keepout.toml
+	if python3 flow/vrf_top/lef_keepout.py $(TOP_BUILD)/fail/vrf_top.lef $(TOP_BUILD)/fail/no_keepout.toml; then \
+	  echo "lef_keepout.py accepted targets without a keep-out"; exit 1; \
+	fi
 
 top-handoff: top-abstract
 	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
