@@ -207,7 +207,7 @@ NETSIM_PERIOD       ?= 1.111
 define netsim_verilate
 	@mkdir -p $(1); \
 	start=$$(date +%s); \
-	$(VERILATOR) --cc --exe --build --timing --timescale 1ns/1ps -j $(NETSIM_THREADS) \
+	$(VERILATOR) --cc --exe --build --timing --timescale 1ns/1ps --vpi -j $(NETSIM_THREADS) \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 	    --top-module vrf_tb -Mdir $(1)/obj -o Vvrf_tb $(3) \
 	    $(NETSIM_FLAT_SOURCES) $(NETSIM_VERILATOR_CELLS) $(2) \
@@ -236,11 +236,13 @@ $(NETSIM_STUCK_BINARY): $(NETSIM_FLAT_DEPENDS) $(NETSIM_FLAT)/stuck/fakeregfile_
 	$(call netsim_verilate,$(NETSIM_FLAT)/stuck,$(NETSIM_FLAT)/stuck/fakeregfile_64x64.sv,)
 
 # A bench run passes when its last bench line is BENCH PASS. The driver also
-# counts the rises of bist_pass once it has been low for 16 clk cycles.
+# counts the rises of bist_pass once it has been low for 16 clk cycles. The
+# exit code is added to the log, where bist_log.py reads it.
 define netsim_bench_run
 	start=$$(date +%s); \
 	timeout $(NETSIM_LIMIT_S) $(1) +test=$(2) +period_ns=$(NETSIM_PERIOD) $(4) > $(3) 2>&1; \
 	code=$$?; \
+	echo "NETSIM exit $$code" >> $(3); \
 	last=$$(grep -E '^BENCH (PASS|FAIL)' $(3) | tail -1); \
 	rises=$$(sed -n 's/^NETSIM bist_pass_rises //p' $(3)); \
 	echo "netsim: $(2) exit $$code, $${last:-no verdict}, bist_pass rose $${rises:-?} times, $$(( $$(date +%s) - start )) s"
@@ -265,6 +267,30 @@ netsim-bist-stuck: $(NETSIM_STUCK_BINARY)
 	done; \
 	if [ $$caught -ne 2 ]; then echo "netsim: FAIL, the stuck-at cell passed a BIST run"; exit 1; fi; \
 	echo "netsim: the stuck-at cell failed both BIST runs as expected"
+
+# ----------------------------------------------------------------------------
+# BIST log
+# ----------------------------------------------------------------------------
+
+# The four runs are kept as files, so that the log reuses the runs of
+# netsim-bist and netsim-bist-stuck while their models are unchanged. A run
+# that fails still leaves its log, which bist_log.py judges.
+NETSIM_BIST_LOG        := $(NETSIM_BUILD)/bist.log
+NETSIM_BIST_GOOD_LOGS  := $(foreach run,$(NETSIM_BIST_RUNS),$(NETSIM_FLAT)/bench/$(run).log)
+NETSIM_BIST_STUCK_LOGS := $(foreach run,$(NETSIM_BIST_RUNS),$(NETSIM_FLAT)/stuck/$(run).log)
+
+$(NETSIM_BIST_GOOD_LOGS): $(NETSIM_FLAT)/bench/%.log: $(NETSIM_BENCH_BINARY)
+	@mkdir -p $(@D); $(call netsim_bench_run,$(NETSIM_BENCH_BINARY),$*,$@.new); mv $@.new $@
+
+$(NETSIM_BIST_STUCK_LOGS): $(NETSIM_FLAT)/stuck/%.log: $(NETSIM_STUCK_BINARY)
+	@mkdir -p $(@D); $(call netsim_bench_run,$(NETSIM_STUCK_BINARY),$*,$@.new); mv $@.new $@
+
+netsim-bist-log: $(NETSIM_BIST_GOOD_LOGS) $(NETSIM_BIST_STUCK_LOGS) tb/netlist/bist_log.py
+	$(PYTHON) tb/netlist/bist_log.py --golden rtl/top/vrf_bist_golden_pkg.sv \
+	    --netlist $(NETSIM_TOP_NETLIST) --netlist $(NETSIM_BANK_NETLIST) \
+	    $(foreach run,$(NETSIM_BIST_RUNS),--good $(run)=$(NETSIM_FLAT)/bench/$(run).log) \
+	    $(foreach run,$(NETSIM_BIST_RUNS),--stuck $(run)=$(NETSIM_FLAT)/stuck/$(run).log) \
+	    --output $(NETSIM_BIST_LOG)
 
 # ----------------------------------------------------------------------------
 # Activity for power
@@ -307,4 +333,4 @@ netsim: netsim-scan-bank netsim-scan-top netsim-xcheck-bank netsim-xcheck-top ne
 netsim-selftest: netsim-scan-cut netsim-xcheck-bad netsim-bist-stuck
 
 .PHONY: netsim-force netsim netsim-selftest netsim-scan-bank netsim-scan-top netsim-scan-cut netsim-xcheck-bank \
-        netsim-xcheck-top netsim-xcheck-bad netsim-bist netsim-bist-stuck netsim-saif
+        netsim-xcheck-top netsim-xcheck-bad netsim-bist netsim-bist-stuck netsim-bist-log netsim-saif
