@@ -72,6 +72,13 @@ IR_SCRIPTS    := scripts/power/ir_top.tcl scripts/power/ir_bank.tcl scripts/powe
 POWER_LOADS := workload third idle
 POWER_BENCH := $(firstword $(subst /, ,$(POWER_SCOPE)))
 
+# Third and idle report their share of the full load against their limits,
+# so they follow the full load.
+POWER_LIMIT_third := $(POWER_THIRD_MAX_PCT)
+POWER_LIMIT_idle  := $(POWER_IDLE_MAX_PCT)
+
+$(POWER_BUILD)/third/levels.tsv $(POWER_BUILD)/idle/levels.tsv: $(POWER_BUILD)/workload/levels.tsv
+
 $(POWER_BUILD)/saif/%.saif: $(POWER_SAIF_DIR)/%.saif scripts/power/saif_scope.py
 	@mkdir -p $(@D)
 	python3 scripts/power/saif_scope.py $< $(POWER_BENCH) $@ || { rm -f $@; exit 1; }
@@ -83,7 +90,8 @@ $(POWER_BUILD)/%/levels.tsv: $(POWER_BUILD)/saif/%.saif $(POWER_TOP_NETLIST) $(P
 	@rm -f $@
 	@mkdir -p $(@D)
 	@$(POWER_LIBS_SET); \
-	$(POWER_ENV) POWER_LOAD=$* POWER_OUT=$(@D) POWER_SAIF=$< \
+	$(POWER_ENV) POWER_LOAD=$* POWER_OUT=$(@D) POWER_SAIF=$< POWER_LIMIT_PCT=$(POWER_LIMIT_$*) \
+	  POWER_FULL_LEVELS=$(if $(POWER_LIMIT_$*),$(POWER_BUILD)/workload/levels.tsv) \
 	  /usr/bin/time -f 'runtime %e s, %M kB' -o $(@D)/runtime.txt \
 	  sta -threads 1 -no_init -exit scripts/power/power.tcl > $(@D)/power.log 2>&1 \
 	  || { grep -E '^Error|Error:' $(@D)/power.log | tail -5; echo "power $*: FAIL, see $(@D)/power.log"; exit 1; }
@@ -93,9 +101,11 @@ $(foreach load,$(POWER_LOADS),$(eval power-$(load): $(POWER_BUILD)/$(load)/level
 
 # The ratios are judged on every call, so that a failed summary never stands
 # as an up-to-date report.
+POWER_SUMMARY = tclsh scripts/power/summary.tcl $(POWER_BUILD) $(POWER_IDLE_MAX_PCT) $(POWER_THIRD_MAX_PCT) \
+  $(POWER_BUILD)/power.rpt
+
 power: $(foreach load,$(POWER_LOADS),$(POWER_BUILD)/$(load)/levels.tsv)
-	tclsh scripts/power/summary.tcl $(POWER_BUILD) $(POWER_IDLE_MAX_PCT) $(POWER_THIRD_MAX_PCT) \
-	  $(POWER_BUILD)/power.rpt
+	$(POWER_SUMMARY)
 
 # ----------------------------------------------------------------------------
 # Static IR drop
@@ -128,12 +138,21 @@ $(POWER_BUILD)/ir/bank.tsv: $(POWER_BUILD)/workload/levels.tsv $(POWER_BANK_DB) 
 	  || { grep -E 'ERROR|Error' $(@D)/bank.log | tail -5; echo "ir bank: FAIL, see $(@D)/bank.log"; exit 1; }
 	@grep '^ir bank' $(@D)/bank.log; cat $(@D)/bank_runtime.txt
 
+# Picture of the top's drop by rail
+$(POWER_BUILD)/ir/top_drop.png: $(POWER_BUILD)/ir/top.tsv scripts/power/ir_map.py
+	python3 scripts/power/ir_map.py --vdd $(@D)/top_voltage_VDD.csv --vss $(@D)/top_voltage_VSS.csv \
+	  --supply $(POWER_SUPPLY_V) --factor $(IR_LOAD_FACTOR) --output $@.new
+	mv $@.new $@
+
 ir-top: $(POWER_BUILD)/ir/top.tsv
 ir-bank: $(POWER_BUILD)/ir/bank.tsv
 
-ir: $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv
-	tclsh scripts/power/ir_budget.tcl $^ signoff/vrf_top.limits.toml signoff/vrf_bank.limits.toml \
-	  $(IR_TOTAL_MAX_PCT) $(POWER_SUPPLY_V) $(POWER_BUILD)/ir.rpt
+IR_BUDGET = tclsh scripts/power/ir_budget.tcl $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv \
+  signoff/vrf_top.limits.toml signoff/vrf_bank.limits.toml \
+  $(IR_TOTAL_MAX_PCT) $(POWER_SUPPLY_V) $(POWER_BUILD)/ir.rpt $(POWER_BUILD)/ir/top_drop.png
+
+ir: $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv $(POWER_BUILD)/ir/top_drop.png
+	$(IR_BUDGET)
 
 # Both reports, even when the first fails
 power-ir:
@@ -197,8 +216,8 @@ power-bad-inputs:
 	$(call expect_failure,ir_bank.tcl with no bank,\
 	  IR_LEVELS=$(POWER_BAD)/no_banks.tsv IR_OUT=$(POWER_BAD)/ir POWER_SUPPLY_V=0.7 IR_LOAD_FACTOR=1.25 \
 	  openroad -threads 1 -no_init -exit scripts/power/ir_bank.tcl,gives no bank)
-	@printf 'VDD\t20.0\t19.0\t3.571\t1.25\nVSS\t5.0\t5.0\t0.893\t1.25\nbanks_mw\t90\ntop_cells_mw\t5\ndatabase\ttop.odb\n' > $(POWER_BAD)/top.tsv
-	@printf 'VDD\t1.0\t0.179\t1.25\nVSS\t1.0\t0.179\t1.25\ncell_worst_mv\t1.0\t1.0\ncopy\tu_bank0\ncells_mw\t7\nsram_mw\t4.0\ndatabase\tbank.odb\n' > $(POWER_BAD)/bank.tsv
+	@printf 'VDD\t20.0\t19.0\t3.571\t1.25\nVSS\t5.0\t5.0\t0.893\t1.25\nbanks_mw\t90\ntop_cells_mw\t5\nsram_mw\t32.0\ndatabase\ttop.odb\nfeed_points\t304\t320\nworst_VDD\t10.0\t20.0\tM1\t-\nworst_VSS\t10.0\t20.0\tM1\t-\n' > $(POWER_BAD)/top.tsv
+	@printf 'VDD\t1.0\t0.179\t1.25\nVSS\t1.0\t0.179\t1.25\ncell_worst_mv\t1.0\t1.0\ncopy\tu_bank0\ncells_mw\t7\nsram_mw\t4.0\ndatabase\tbank.odb\nworst_VDD\t10.0\t20.0\tM1\t-\nworst_VSS\t10.0\t20.0\tM1\t-\n' > $(POWER_BAD)/bank.tsv
 	$(call expect_failure,ir_budget.tcl on a top drop of 3.6%,\
 	  tclsh scripts/power/ir_budget.tcl $(POWER_BAD)/top.tsv $(POWER_BAD)/bank.tsv signoff/vrf_top.limits.toml \
 	    signoff/vrf_bank.limits.toml $(IR_TOTAL_MAX_PCT) $(POWER_SUPPLY_V) $(POWER_BAD)/ir.rpt,IR FAIL)

@@ -74,19 +74,24 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 set table [open $out/bank.tsv w]
 puts $table "# net\tworst_mv\tworst_pct_at_factor\tfactor"
+set worst_rows {}
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -voltage_file $out/bank_voltage_$net.csv
 
   set worst 0.0
+  set worst_at [list - - - -]
   set cell_worst 0.0
   set rows 0
   set stream [open $out/bank_voltage_$net.csv r]
   gets $stream
   while {[gets $stream line] >= 0} {
     set fields [split $line ,]
-    set volts [lindex $fields 5]
+    lassign $fields instance terminal layer x y volts
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_at [list $x $y $layer [expr {$instance eq "" ? "-" : "$instance/$terminal"}]]
+    }
     if {[string map {\\ ""} [lindex $fields 0]] ni $sram_names} {
       set cell_worst [expr {max($cell_worst, $drop)}]
     }
@@ -100,10 +105,12 @@ foreach net {VDD VSS} {
   set pct [expr {100.0 * $factor * $worst / $supply}]
   set cell_mv($net) [expr {1e3 * $cell_worst}]
   puts $table [format "%s\t%.4f\t%.4f\t%s" $net [expr {1e3 * $worst}] $pct $factor]
+  lappend worst_rows "worst_$net\t[join [lmap field $worst_at {string map {\\ ""} $field}] \t]"
   puts [format "ir bank %s: %.2f mV at full load, %.3f%% at %s times, %.2f mV at the worst standard cell" \
           $net [expr {1e3 * $worst}] $pct $factor $cell_mv($net)]
 }
 puts $table [format "cell_worst_mv\t%.4f\t%.4f" $cell_mv(VDD) $cell_mv(VSS)]
+puts $table [join $worst_rows "\n"]
 puts $table "copy\t$copy"
 puts $table "cells_mw\t[expr {1e3 * $copy_w}]"
 puts $table "sram_mw\t$sram_mw"

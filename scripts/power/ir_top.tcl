@@ -12,11 +12,13 @@ file mkdir $out
 
 # Bank currents from the full load
 set bank_mw [dict create]
+set sram_mw 0.0
 set stream [open $::env(IR_LEVELS) r]
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^(u_bank[0-9]+)\t} $line]} {
     set fields [split $line "\t"]
     dict set bank_mw [lindex $fields 0] [expr {1e3 * [lindex $fields 4] + [lindex $fields 6]}]
+    set sram_mw [expr {$sram_mw + [lindex $fields 6]}]
   }
 }
 close $stream
@@ -109,11 +111,13 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 set table [open $out/top.tsv w]
 puts $table "# net\tworst_mv\tbank_pin_worst_mv\tworst_pct_at_factor\tfactor"
+set worst_rows {}
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::env(IR_SOURCES)/sources_$net.csv \
     -voltage_file $out/top_voltage_$net.csv
 
   set worst 0.0
+  set worst_at [list - - - -]
   set bank_worst 0.0
   set rows 0
   set stream [open $out/top_voltage_$net.csv r]
@@ -121,7 +125,10 @@ foreach net {VDD VSS} {
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] instance terminal layer x y volts
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_at [list $x $y $layer [expr {$instance eq "" ? "-" : "$instance/$terminal"}]]
+    }
     if {[dict exists $bank_mw $instance]} {
       set bank_worst [expr {max($bank_worst, $drop)}]
     }
@@ -134,11 +141,14 @@ foreach net {VDD VSS} {
 
   set pct [expr {100.0 * $factor * $worst / $supply}]
   puts $table [format "%s\t%.4f\t%.4f\t%.4f\t%s" $net [expr {1e3 * $worst}] [expr {1e3 * $bank_worst}] $pct $factor]
+  lappend worst_rows "worst_$net\t[join [lmap field $worst_at {string map {\\ ""} $field}] \t]"
   puts [format "ir top %s: %.2f mV at full load, %.3f%% at %s times, %.2f mV at the bank pins" \
           $net [expr {1e3 * $worst}] $pct $factor [expr {1e3 * $bank_worst}]]
 }
 puts $table "top_cells_mw\t[expr {1e3 * $top_w}]"
 puts $table "banks_mw\t[expr {1e3 * $banks_w}]"
+puts $table "sram_mw\t$sram_mw"
+puts $table [join $worst_rows "\n"]
 puts $table "annotated_pct\t$share"
 puts $table "database\t$::env(IR_DB)"
 puts $table "feed_points\t$feed_points(VDD)\t$feed_points(VSS)"

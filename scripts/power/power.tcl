@@ -118,6 +118,88 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+
+# Each cell goes to the group that design_power gives it: clock tree when
+# every output carries a clock (clock buffers and gates), registers when a
+# pin clocks a register, combinational otherwise. The sums must match
+# design_power, so that the table cannot drift from OpenSTA's own grouping.
+set level_names [list vrf_top]
+foreach bank $banks {
+  lappend level_names [get_full_name $bank]
+}
+foreach name $level_names {
+  foreach group {clock register logic} {
+    set group_w($name,$group) 0.0
+  }
+}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+    continue
+  }
+  set clock 1
+  set register 0
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] in {output tristate bidirect} && [llength [get_property $pin clocks]] == 0} {
+      set clock 0
+    }
+    if {[get_property $pin is_register_clock]} {
+      set register 1
+    }
+  }
+  set group [expr {$clock ? "clock" : ($register ? "register" : "logic")}]
+  set level [lindex [split [get_full_name $cell] /] 0]
+  if {$level ni $level_names} {
+    set level vrf_top
+  }
+  set group_w($level,$group) [expr {$group_w($level,$group) + [lindex [sta::instance_power $cell $scene] 3]}]
+}
+
+foreach group {clock register logic} design_group {clock sequential combinational} {
+  set group_w(banks,$group) 0.0
+  foreach name [lrange $level_names 1 end] {
+    set group_w(banks,$group) [expr {$group_w(banks,$group) + $group_w($name,$group)}]
+  }
+  set summed [expr {$group_w(vrf_top,$group) + $group_w(banks,$group)}]
+  set expected [lindex $group_power($design_group) 3]
+  if {abs($summed - $expected) > max(1e-9, 1e-3 * $expected)} {
+    error [format "cells grouped as %s sum to %.6f mW, design_power gives %.6f mW" \
+             $group [expr {1e3 * $summed}] [expr {1e3 * $expected}]]
+  }
+  set group_w(total,$group) $summed
+}
+
+# ----------------------------------------------------------------------------
+# Share of the full load
+# ----------------------------------------------------------------------------
+
+set ratio_line "Full load: this load is the reference for the others."
+if {$load ne "workload"} {
+  if {![info exists ::env(POWER_FULL_LEVELS)] || $::env(POWER_FULL_LEVELS) eq ""
+      || ![info exists ::env(POWER_LIMIT_PCT)] || $::env(POWER_LIMIT_PCT) eq ""} {
+    set ratio_line "No limit is set for load $load, so no share of the full load is given."
+  } else {
+    set full_w ""
+    set stream [open $::env(POWER_FULL_LEVELS) r]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^cells\t} $line]} {
+        set full_w [lindex [split $line "\t"] 4]
+      }
+    }
+    close $stream
+    if {$full_w eq "" || $full_w <= 0.0} {
+      error "no standard-cell total in $::env(POWER_FULL_LEVELS)"
+    }
+    set ratio [expr {100.0 * [lindex $cells 3] / $full_w}]
+    set limit $::env(POWER_LIMIT_PCT)
+    set ratio_line [format "Load %s: %.3f mW of standard cells is %.2f%% of the full load's %.3f mW, limit %s%%, %s." \
+                      $load [expr {1e3 * [lindex $cells 3]}] $ratio [expr {1e3 * $full_w}] $limit \
+                      [expr {$ratio <= $limit ? "pass" : "FAIL"}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -144,14 +226,31 @@ foreach {name values} $rows {
                   [mw $leakage] [mw $total] [expr {100.0 * $total / $cells_w}]]
 }
 puts $report ""
-puts $report [format "%-22s %9s" group "total mW"]
-foreach group {sequential combinational clock} {
-  puts $report [format "%-22s %s" $group [mw [lindex $group_power($group) 3]]]
+puts $report "Standard-cell power by group (mW). Clock tree is the clock buffers and clock gates."
+puts $report ""
+puts $report [format "%-22s %11s %9s %13s %9s" level "clock tree" registers combinational total]
+set group_rows {}
+foreach name $level_names {
+  lappend group_rows $name $name
+}
+lappend group_rows banks "banks together" total "standard cells"
+foreach {name label} $group_rows {
+  set row_w [expr {$group_w($name,clock) + $group_w($name,register) + $group_w($name,logic)}]
+  puts $report [format "%-22s %11s %9s %13s %9s" $label [mw $group_w($name,clock)] \
+                  [mw $group_w($name,register)] [mw $group_w($name,logic)] [mw $row_w]]
 }
 puts $report ""
-puts $report [format "SRAM macros       %d at %s mW each, %.3f mW (estimate, not in the figures above)" \
-                [llength $macros] [join [lsort -unique [dict values $estimates]] /] $sram_total_mw]
-puts $report [format "Block with SRAMs  %.3f mW" [expr {1e3 * $cells_w + $sram_total_mw}]]
+puts $report "SRAM macros, estimate (not in the tables above)"
+puts $report ""
+puts $report [format "  %d macros at %s mW each (estimate), %.3f mW in all, %.3f mW in each bank" \
+                [llength $macros] [join [lsort -unique [dict values $estimates]] /] $sram_total_mw \
+                [expr {$sram_total_mw / [llength $banks]}]]
+puts $report [format "  Block with SRAMs  %.3f mW (estimate, standard cells and SRAMs)" \
+                [expr {1e3 * $cells_w + $sram_total_mw}]]
+puts $report ""
+puts $report "Share of the full load (standard cells)"
+puts $report ""
+puts $report "  $ratio_line"
 close $report
 
 set table [open $out/levels.tsv w]
