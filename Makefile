@@ -15,12 +15,15 @@ include tb/netlist.mk
 include scripts/power.mk
 include scripts/analysis.mk
 include tests/formal/formal.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Top targets
 # ----------------------------------------------------------------------------
 
+# The hand-off reports use both levels' views, so they follow them.
 all: bank-handoff top-handoff
+	$(MAKE) --no-print-directory handoff
 
 .PHONY: all
 
@@ -28,9 +31,10 @@ all: bank-handoff top-handoff
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS and hand-off views, the sign-off command on each level,
-# then the project's own checks on the final netlists. Every step runs even
-# when an earlier one fails, and the summary counts them. Once the bank is
-# handed off, its sign-off and clock report run beside the top's flow, with
+# then the project's own checks on the final netlists, and last the hand-off
+# folder with its reports and manifest. Every step runs even when an earlier
+# one fails, and the summary counts them. Once the bank is handed off, its
+# sign-off and clock report run beside the top's flow, with
 # SIGNOFF_BANK_JOBS threads (the top's flow takes TOP_CORES), and the top's
 # sign-off runs beside the own checks, which take a thread or two each. The
 # top's sign-off starts once the bank's has ended, since it reads its verdict.
@@ -67,17 +71,17 @@ signoff:
 	step top-handoff; \
 	wait $$bank; \
 	step signoff-top-run & \
-	for each in netsim netsim-saif power-ir flat-timing final-checks top-clocks; do step $$each; done; \
+	for each in netsim netsim-saif power-ir flat-timing final-checks top-clocks handoff; do step $$each; done; \
 	wait; \
 	date -u "+SIGNOFF END %F %T UTC"; \
 	passed=$$(grep -c ': passed$$' $(SIGNOFF_LOG)); failed=$$(grep -c ': FAILED$$' $(SIGNOFF_LOG)); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 11
+	test $$failed -eq 0 && test $$passed -eq 12
 
 .PHONY: signoff signoff-build signoff-bank signoff-top signoff-bank-run signoff-top-run
 
 # Each own check on a bad input, where it must fail
-selftest: netsim-selftest power-bad-inputs analysis-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad
+selftest: netsim-selftest power-bad-inputs analysis-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad
 
 .PHONY: selftest
 

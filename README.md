@@ -118,7 +118,8 @@ where the flow installs it; none of its files are copied here.
 
 | Command | Effect |
 |---|---|
-| `make` | builds both levels to GDS and hand-off views in `build/handoff/` |
+| `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
+| `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
 | `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (4 h 24 min on 12 threads in release_1) |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
@@ -129,3 +130,29 @@ where the flow installs it; none of its files are copied here.
 | `make ci` | the CI checks; this is the test command that `.ci/run` calls |
 
 `build/` holds every result and is not committed.
+
+## Hand-off
+
+Chip integration takes the block from `build/handoff/` alone. The folder
+holds the files listed below for each level (`vrf_bank/`, `vrf_top/`), with
+the reports in `reports/`.
+
+| File | Content |
+|---|---|
+| `vrf_bank.gds`, `vrf_top.gds` | layout; the top's holds the bank's layout merged, and the SRAM cell is empty because the kit has no layout for it |
+| `vrf_bank.lef`, `vrf_top.lef` | abstract of the level |
+| `*_slow.lib`, `*_typical.lib`, `*_fast.lib` | timing views at SS, TT and FF, tables over the input transition with the SDC's derates |
+| `vrf_bank.v`, `vrf_top.v` | final netlist |
+| `vrf_bank.spef`, `vrf_top.spef` | parasitics of the platform's one extraction corner (OpenRCX rules of the ASAP7 platform) |
+| `*_func.sdc`, `*_shift.sdc`, `*_bist.sdc` | constraints of each mode |
+| `reports/power_workload.rpt`, `power_third.rpt`, `power_idle.rpt` | power of each load at TT by level and by group (clock tree, registers, combinational), the SRAM estimate apart, and the load's share of full load |
+| `reports/power.rpt` | the three loads with the idle and one-third ratios against their limits |
+| `reports/ir.rpt`, `reports/ir_top_drop.png` | static IR drop at 1.25 times full load by rail and level, each level's share of the limit, the worst node of each rail, and a drop map of the top |
+| `reports/bist.log` | bist_pin and bist_axi on the final netlists with good SRAMs and with a stuck cell: verdict, test cycles and signature of every BIST |
+| `MANIFEST` | size, sha256, make target, stage and input stamp of every file, with the commit and state of the checkout |
+
+The manifest step fails, naming the file, when a listed file is missing or
+empty, and `make handoff-bad` (part of `make selftest`) shows it failing on
+a copy of the folder. The power and IR reports are collected whatever their
+verdicts, which `make power-ir` judges, and the manifest repeats each
+verdict line.
