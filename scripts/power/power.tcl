@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] activity.tcl]
 
-proc subtract {left right} {
-  lmap a $left b $right {expr {$a - $b}}
+proc add {left right} {
+  lmap a $left b $right {expr {$a + $b}}
 }
 
 proc mw {watts} {
@@ -71,7 +71,7 @@ read_saif -scope $::env(POWER_SCOPE) $saif
 set share [check_annotation $::env(POWER_MIN_ANNOTATED) $out/unannotated.txt]
 
 # ----------------------------------------------------------------------------
-# Power by level
+# Power by level and group
 # ----------------------------------------------------------------------------
 
 set scene [sta::cmd_scene]
@@ -93,43 +93,31 @@ if {[llength $macros] == 0} {
   error "no instance of [dict keys $estimates] in the netlist"
 }
 
-set bank_sum {0 0 0 0}
+set level_names [list vrf_top]
 foreach bank $banks {
   set name [get_full_name $bank]
-  set level($name) [sta::instance_power $bank $scene]
+  lappend level_names $name
   set sram_count($name) 0
   set sram_mw($name) 0.0
   foreach macro $macros {
     if {[string match "$name/*" [get_full_name $macro]]} {
-      set level($name) [subtract $level($name) [sta::instance_power $macro $scene]]
       incr sram_count($name)
       set sram_mw($name) [expr {$sram_mw($name) + [dict get $estimates [get_property $macro ref_name]]}]
     }
   }
-  set bank_sum [lmap a $bank_sum b $level($name) {expr {$a + $b}}]
 }
-
-set cells [subtract $group_power(total) $group_power(macro)]
-set cells [subtract $cells $group_power(pad)]
-set top [subtract $cells $bank_sum]
 set sram_total_mw 0.0
 foreach macro $macros {
   set sram_total_mw [expr {$sram_total_mw + [dict get $estimates [get_property $macro ref_name]]}]
 }
 
-# ----------------------------------------------------------------------------
-# Power by group
-# ----------------------------------------------------------------------------
-
-# Each cell goes to the group that design_power gives it: clock tree when
-# every output carries a clock (clock buffers and gates), registers when a
-# pin clocks a register, combinational otherwise. The sums must match
-# design_power, so that the table cannot drift from OpenSTA's own grouping.
-set level_names [list vrf_top]
-foreach bank $banks {
-  lappend level_names [get_full_name $bank]
-}
+# Each leaf cell adds its power to its level and to the group that
+# design_power gives it: clock tree when every output carries a clock (clock
+# buffers and gates), registers when a pin clocks a register, combinational
+# otherwise. The sums are kept in double precision, whereas design_power adds
+# in single precision, so the two must agree within 0.1%.
 foreach name $level_names {
+  set level($name) {0.0 0.0 0.0 0.0}
   foreach group {clock register logic} {
     set group_w($name,$group) 0.0
   }
@@ -149,25 +137,33 @@ foreach cell [get_cells -hierarchical *] {
     }
   }
   set group [expr {$clock ? "clock" : ($register ? "register" : "logic")}]
-  set level [lindex [split [get_full_name $cell] /] 0]
-  if {$level ni $level_names} {
-    set level vrf_top
+  set owner [lindex [split [get_full_name $cell] /] 0]
+  if {$owner ni $level_names} {
+    set owner vrf_top
   }
-  set group_w($level,$group) [expr {$group_w($level,$group) + [lindex [sta::instance_power $cell $scene] 3]}]
+  set power [sta::instance_power $cell $scene]
+  set level($owner) [add $level($owner) $power]
+  set group_w($owner,$group) [expr {$group_w($owner,$group) + [lindex $power 3]}]
 }
+
+set top $level(vrf_top)
+set bank_sum {0.0 0.0 0.0 0.0}
+foreach name [lrange $level_names 1 end] {
+  set bank_sum [add $bank_sum $level($name)]
+}
+set cells [add $top $bank_sum]
 
 foreach group {clock register logic} design_group {clock sequential combinational} {
   set group_w(banks,$group) 0.0
   foreach name [lrange $level_names 1 end] {
     set group_w(banks,$group) [expr {$group_w(banks,$group) + $group_w($name,$group)}]
   }
-  set summed [expr {$group_w(vrf_top,$group) + $group_w(banks,$group)}]
+  set group_w(total,$group) [expr {$group_w(vrf_top,$group) + $group_w(banks,$group)}]
   set expected [lindex $group_power($design_group) 3]
-  if {abs($summed - $expected) > max(1e-9, 1e-3 * $expected)} {
+  if {abs($group_w(total,$group) - $expected) > max(1e-9, 1e-3 * $expected)} {
     error [format "cells grouped as %s sum to %.6f mW, design_power gives %.6f mW" \
-             $group [expr {1e3 * $summed}] [expr {1e3 * $expected}]]
+             $group [expr {1e3 * $group_w(total,$group)}] [expr {1e3 * $expected}]]
   }
-  set group_w(total,$group) $summed
 }
 
 # ----------------------------------------------------------------------------
