@@ -38,6 +38,8 @@ def read_run(log_path):
             exit_code = int(line.split()[2])
         elif re.match(r"^BENCH (PASS|FAIL)", line):
             verdict = line.split()[1]
+        elif line == "NETSIM bist_enable missing":
+            sys.exit(f"bist_log: {log_path}: the driver found no BIST enable at u_bank0, so it timed no BIST")
         elif line.startswith("NETSIM bist_pass_rises "):
             rises = int(line.split()[2])
         elif line.startswith("NETSIM bist "):

@@ -91,11 +91,10 @@ int main(int argc, char** argv) {
     // The test phases are timed at the BIST enable port of u_bank0, which
     // keeps its name in the bank netlist. The bench's AXI reads give the
     // signature and fail map, sampled as they stood before each aclk rise.
+    // Without the port the run goes on untimed, so that the SAIF runs do not
+    // depend on it, and bist_log.py refuses the log.
     vpiHandle bist_enable = vpi_handle_by_name(const_cast<PLI_BYTE8*>("vrf_tb.dut.u_bank0.bc_bist_en"), nullptr);
-    if (!bist_enable) {
-        std::printf("NETSIM FAIL no signal vrf_tb.dut.u_bank0.bc_bist_en\n");
-        return 1;
-    }
+    if (!bist_enable) std::printf("NETSIM bist_enable missing\n");
     std::vector<BistRun> bist_runs;
     long clk_cycles = 0;
     bool enable_last = false;
@@ -120,7 +119,7 @@ int main(int argc, char** argv) {
         pass_last = pass_now;
 
         // BIST test phases, counted in clk cycles after each rise
-        if (clk_rise) {
+        if (clk_rise && bist_enable) {
             clk_cycles++;
             s_vpi_value value;
             value.format = vpiIntVal;
