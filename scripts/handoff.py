@@ -121,8 +121,10 @@ for name, pattern in pairs(args.verdict, "--verdict"):
 
 
 def structures(path):
-    """Element count of every structure of a GDS file"""
+    """Element count of every structure of a GDS file, and the count of
+    references to each structure name"""
     counts = {}
+    references = {}
     current = None
     with open(path, "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
         offset = 0
@@ -131,30 +133,44 @@ def structures(path):
             length, kind = struct.unpack_from(">HB", data, offset)
             if length < 4:
                 raise ValueError(f"record of length {length} at byte {offset}")
-            if kind == 0x06:
-                current = data[offset + 4:offset + length].rstrip(b"\0").decode("ascii", "replace")
-                counts[current] = 0
+            if kind in (0x06, 0x12):
+                text = data[offset + 4:offset + length].rstrip(b"\0").decode("ascii", "replace")
+                if kind == 0x06:
+                    current = text
+                    counts[current] = 0
+                else:
+                    references[text] = references.get(text, 0) + 1
             elif kind in (0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x2D) and current is not None:
                 counts[current] += 1
             elif kind == 0x04:
-                return counts
+                return counts, references
             offset += length
     raise ValueError("no ENDLIB record")
 
 
-for name, structure in pairs(args.merged, "--merged"):
+merged = dict(pairs(args.merged, "--merged"))
+for name in merged:
+    if name not in listed:
+        sys.exit(f"handoff: --merged names {name}, which {args.files} does not list")
+for name, *_ in entries:
+    if not name.endswith(".gds"):
+        continue
     try:
-        counts = structures(folder / name)
+        counts, references = structures(folder / name)
     except ValueError as error:
         problems.append(f"{name} is not a readable GDS file: {error}")
         continue
-    if counts.get(structure, 0) == 0:
-        problems.append(f"{name} holds no layout of {structure}")
-        continue
-    empty = sorted(cell for cell, count in counts.items() if count == 0)
-    notes.append(("layout", f"{name}: {len(counts)} structures, {structure} merged with {counts[structure]} elements"))
-    if empty:
-        notes.append(("layout", f"{name}: structures without shapes (no layout in the kit): {', '.join(empty)}"))
+    tops = sorted(cell for cell in counts if cell not in references)
+    notes.append(("layout", f"{name}: {len(counts)} structures, top structure {', '.join(tops)}"))
+    if name in merged:
+        if counts.get(merged[name], 0) == 0:
+            problems.append(f"{name} holds no layout of {merged[name]}")
+            continue
+        notes.append(("layout", f"{name}: {merged[name]} merged with {counts[merged[name]]} elements"))
+    undefined = sorted(cell for cell in references if cell not in counts)
+    if undefined:
+        notes.append(("layout", f"{name}: placed by name only, without layout: "
+                      + ", ".join(f"{cell} ({references[cell]} placements)" for cell in undefined)))
 
 if problems:
     stop(problems)

@@ -135,11 +135,14 @@ for index, rail in enumerate(("VDD", "VSS")):
     worst = max(nodes, key=lambda node: node[2])
     centre_x = margin + int((worst[0] - x0) / args.um_per_bin) * zoom + zoom // 2
     centre_y = top + (rows - 1 - int((worst[1] - y0) / args.um_per_bin)) * zoom + zoom // 2
-    for offset in range(-7, 8):
-        for dx, dy in ((offset, 0), (0, offset)):
-            x, y = centre_x + dx, centre_y + dy
-            if margin <= x < margin + panel_width and top <= y < top + panel_height:
-                image[y][x] = (255, 255, 255)
+    # White cross with a black edge, so that it shows on red as on blue
+    for edge, rgb in ((1, (0, 0, 0)), (0, (255, 255, 255))):
+        for offset in range(-9 - edge, 10 + edge):
+            for side in range(-edge, edge + 1):
+                for dx, dy in ((offset, side), (side, offset)):
+                    x, y = centre_x + dx, centre_y + dy
+                    if margin <= x < margin + panel_width and top <= y < top + panel_height:
+                        image[y][x] = rgb
 
 bar_left = margin + panel_width + gap
 bar_height = 2 * panel_height + gap

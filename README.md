@@ -139,7 +139,7 @@ the reports in `reports/`.
 
 | File | Content |
 |---|---|
-| `vrf_bank.gds`, `vrf_top.gds` | layout; the top's holds the bank's layout merged, and the SRAM cell is empty because the kit has no layout for it |
+| `vrf_bank.gds`, `vrf_top.gds` | layout; the top's holds the bank's layout merged, and both place the SRAM (`fakeregfile_64x64`) by name only, because the kit has no layout for it |
 | `vrf_bank.lef`, `vrf_top.lef` | abstract of the level |
 | `*_slow.lib`, `*_typical.lib`, `*_fast.lib` | timing views at SS, TT and FF, tables over the input transition with the SDC's derates |
 | `vrf_bank.v`, `vrf_top.v` | final netlist |
@@ -155,4 +155,5 @@ The manifest step fails, naming the file, when a listed file is missing or
 empty, and `make handoff-bad` (part of `make selftest`) shows it failing on
 a copy of the folder. The power and IR reports are collected whatever their
 verdicts, which `make power-ir` judges, and the manifest repeats each
-verdict line.
+verdict line. The step also fails when the BIST log does not show every run
+with good SRAMs passing and every run with the stuck cell failing.
