@@ -58,16 +58,24 @@ handoff: $(HANDOFF_POWER) $(HANDOFF_IR) netsim-bist-log
 # In hard-linked copies of the folder, one file is emptied and another
 # removed, each replaced rather than written through. The manifest step must
 # stop on each and name the file.
+define handoff_refused
+	@$(HANDOFF_RCX); \
+	if output=$$($(HANDOFF_MANIFEST) --folder $(2) 2>&1); then \
+	  echo "$$output" | tail -3; echo "handoff-bad, $(1): the manifest step passed"; exit 1; \
+	fi; \
+	echo "$$output" | grep -qF -- "$(3)" \
+	  || { echo "$$output" | tail -5; echo "handoff-bad, $(1): failed without \"$(3)\""; exit 1; }; \
+	echo "handoff-bad, $(1): refused ($(3))"
+endef
+
 handoff-bad: handoff
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@cp -al $(HANDOFF) $(HANDOFF_BAD)/empty && rm -f $(HANDOFF_BAD)/empty/MANIFEST
 	@rm $(HANDOFF_BAD)/empty/vrf_bank/vrf_bank.lef && : > $(HANDOFF_BAD)/empty/vrf_bank/vrf_bank.lef
 	@cp -al $(HANDOFF) $(HANDOFF_BAD)/missing && rm -f $(HANDOFF_BAD)/missing/MANIFEST
 	@rm $(HANDOFF_BAD)/missing/reports/bist.log
-	$(call expect_failure,manifest with an empty bank LEF,\
-	  $(HANDOFF_RCX); $(HANDOFF_MANIFEST) --folder $(HANDOFF_BAD)/empty,vrf_bank/vrf_bank.lef is empty)
-	$(call expect_failure,manifest without the BIST log,\
-	  $(HANDOFF_RCX); $(HANDOFF_MANIFEST) --folder $(HANDOFF_BAD)/missing,reports/bist.log is missing)
+	$(call handoff_refused,empty bank LEF,$(HANDOFF_BAD)/empty,vrf_bank/vrf_bank.lef is empty)
+	$(call handoff_refused,no BIST log,$(HANDOFF_BAD)/missing,reports/bist.log is missing)
 	@test ! -e $(HANDOFF_BAD)/empty/MANIFEST && test ! -e $(HANDOFF_BAD)/missing/MANIFEST \
 	  || { echo "handoff-bad: a failed manifest step left a MANIFEST"; exit 1; }
 	@echo "handoff-bad: the empty and the missing file each stopped the manifest step"
