@@ -120,7 +120,7 @@ where the flow installs it; none of its files are copied here.
 |---|---|
 | `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
 | `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
-| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (4 h 24 min on 12 threads in release_1) |
+| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks and last `make handoff` (4 h 24 min on 12 threads in release_1, before the hand-off step) |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing and final floorplan checks |
