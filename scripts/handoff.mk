@@ -12,7 +12,7 @@ HANDOFF_BAD    := $(BUILD)/handoff-bad
 # ----------------------------------------------------------------------------
 
 HANDOFF_POWER := $(foreach load,$(POWER_LOADS),$(POWER_BUILD)/$(load)/levels.tsv)
-HANDOFF_IR    := $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv $(POWER_BUILD)/ir/top_drop.png
+HANDOFF_IR    := $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv $(POWER_BUILD)/ir/ir_top_drop.png
 
 # A missing activity file is made by its netlist run
 $(NETSIM_SAIF)/%.saif: $(NETSIM_BENCH_BINARY) $(NETSIM_SAIF_BINARY) tb/netlist/saif_pins.py
@@ -24,7 +24,7 @@ HANDOFF_SOURCES := \
   reports/power_idle.rpt=$(POWER_BUILD)/idle/power.rpt \
   reports/power.rpt=$(POWER_BUILD)/power.rpt \
   reports/ir.rpt=$(POWER_BUILD)/ir.rpt \
-  reports/ir_top_drop.png=$(POWER_BUILD)/ir/top_drop.png \
+  reports/ir_top_drop.png=$(POWER_BUILD)/ir/ir_top_drop.png \
   reports/bist.log=$(NETSIM_BIST_LOG)
 
 # ----------------------------------------------------------------------------

@@ -139,9 +139,9 @@ $(POWER_BUILD)/ir/bank.tsv: $(POWER_BUILD)/workload/levels.tsv $(POWER_BANK_DB) 
 	@grep '^ir bank' $(@D)/bank.log; cat $(@D)/bank_runtime.txt
 
 # Picture of the top's drop by rail
-$(POWER_BUILD)/ir/top_drop.png: $(POWER_BUILD)/ir/top.tsv scripts/power/ir_map.py
+$(POWER_BUILD)/ir/ir_top_drop.png: $(POWER_BUILD)/ir/top.tsv scripts/power/ir_map.py
 	python3 scripts/power/ir_map.py --vdd $(@D)/top_voltage_VDD.csv --vss $(@D)/top_voltage_VSS.csv \
-	  --supply $(POWER_SUPPLY_V) --factor $(IR_LOAD_FACTOR) --output $@.new
+	  --blocks $(@D)/top_banks.csv --supply $(POWER_SUPPLY_V) --factor $(IR_LOAD_FACTOR) --output $@.new
 	mv $@.new $@
 
 ir-top: $(POWER_BUILD)/ir/top.tsv
@@ -149,9 +149,9 @@ ir-bank: $(POWER_BUILD)/ir/bank.tsv
 
 IR_BUDGET = tclsh scripts/power/ir_budget.tcl $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv \
   signoff/vrf_top.limits.toml signoff/vrf_bank.limits.toml \
-  $(IR_TOTAL_MAX_PCT) $(POWER_SUPPLY_V) $(POWER_BUILD)/ir.rpt $(POWER_BUILD)/ir/top_drop.png
+  $(IR_TOTAL_MAX_PCT) $(POWER_SUPPLY_V) $(POWER_BUILD)/ir.rpt $(POWER_BUILD)/ir/ir_top_drop.png
 
-ir: $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv $(POWER_BUILD)/ir/top_drop.png
+ir: $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv $(POWER_BUILD)/ir/ir_top_drop.png
 	$(IR_BUDGET)
 
 # Both reports, even when the first fails

@@ -121,7 +121,8 @@ if {$map_path ne ""} {
                    [file tail $map_path] $factor]
   lappend lines [format "Colour runs from dark blue at 0 mV through green and yellow to red at %.2f mV, the worst node" \
                    $scale_mv]
-  lappend lines "of the worse rail. A white cross marks each rail's worst node, and the bar on the right is the scale."
+  lappend lines "of the worse rail. Each bank is drawn in its grey outline at the drop of its supply pins, a white"
+  lappend lines "cross marks each rail's worst node, and the bar on the right is the scale."
 }
 lappend lines ""
 lappend lines [expr {$failed ? "IR FAIL" : "IR PASS"}]

@@ -14,6 +14,7 @@ parser.add_argument("--vdd", required=True)
 parser.add_argument("--vss", required=True)
 parser.add_argument("--supply", type=float, required=True)
 parser.add_argument("--factor", type=float, required=True)
+parser.add_argument("--blocks", help="CSV of block outlines, drawn at their pin drop")
 parser.add_argument("--output", required=True)
 parser.add_argument("--um-per-bin", type=float, default=1.0)
 parser.add_argument("--zoom", type=int, default=2)
@@ -25,9 +26,29 @@ EMPTY = (48, 48, 48)
 BACKGROUND = (255, 255, 255)
 
 
+def read_blocks(path):
+    """Outlines of the blocks by instance name, in um"""
+    blocks = {}
+    with open(path) as stream:
+        stream.readline()
+        for line in stream:
+            fields = line.strip().split(",")
+            if len(fields) != 5:
+                sys.exit(f"ir_map: unparsed line in {path}: {line.strip()}")
+            blocks[fields[0]] = tuple(float(value) for value in fields[1:])
+    if not blocks:
+        sys.exit(f"ir_map: {path} holds no block")
+    return blocks
+
+
+blocks = read_blocks(args.blocks) if args.blocks else {}
+
+
 def read_nodes(path, rail):
-    """Nodes of one rail as (x, y, drop in mV at the factor)"""
+    """Nodes of one rail as (x, y, drop in mV at the factor), and the drop
+    at each block's pins"""
     nodes = []
+    block_drops = {}
     with open(path) as stream:
         header = stream.readline()
         if "," not in header:
@@ -37,11 +58,17 @@ def read_nodes(path, rail):
             if len(fields) < 6:
                 sys.exit(f"ir_map: unparsed line in {path}: {line.strip()}")
             x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
-            drop = args.supply - volts if rail == "VDD" else volts
-            nodes.append((x, y, 1e3 * args.factor * drop))
+            drop = 1e3 * args.factor * (args.supply - volts if rail == "VDD" else volts)
+            instance = fields[0].replace("\\", "")
+            if instance in blocks:
+                block_drops[instance] = max(drop, block_drops.get(instance, 0.0))
+            nodes.append((x, y, drop))
     if not nodes:
         sys.exit(f"ir_map: {path} holds no node")
-    return nodes
+    missing = sorted(set(blocks) - set(block_drops))
+    if missing:
+        sys.exit(f"ir_map: {path} has no node of {', '.join(missing)}")
+    return nodes, block_drops
 
 
 def colour(value, scale):
@@ -53,12 +80,28 @@ def colour(value, scale):
     return COLOURS[-1][1]
 
 
-def raster(nodes, x0, y0, columns, rows):
-    """Worst drop in each bin, with empty bins filled from their neighbours"""
+def bin_of(x, y, x0, y0, columns, rows):
+    column = min(max(int((x - x0) / args.um_per_bin), 0), columns - 1)
+    row = min(max(int((y - y0) / args.um_per_bin), 0), rows - 1)
+    return row, column
+
+
+def raster(nodes, block_drops, x0, y0, columns, rows):
+    """Worst drop in each bin, with empty bins filled from their neighbours.
+    A block's bins hold its pin drop and are not filled from outside."""
     grid = [[None] * columns for _ in range(rows)]
+    inside = set()
+    for name, (bx0, by0, bx1, by1) in blocks.items():
+        row0, column0 = bin_of(bx0, by0, x0, y0, columns, rows)
+        row1, column1 = bin_of(bx1, by1, x0, y0, columns, rows)
+        for row in range(row0, row1 + 1):
+            for column in range(column0, column1 + 1):
+                grid[row][column] = block_drops[name]
+                inside.add((row, column))
     for x, y, drop in nodes:
-        column = min(int((x - x0) / args.um_per_bin), columns - 1)
-        row = min(int((y - y0) / args.um_per_bin), rows - 1)
+        row, column = bin_of(x, y, x0, y0, columns, rows)
+        if (row, column) in inside:
+            continue
         if grid[row][column] is None or drop > grid[row][column]:
             grid[row][column] = drop
     # Bins over the banks hold only strap nodes, so gaps of a few bins are
@@ -71,7 +114,7 @@ def raster(nodes, x0, y0, columns, rows):
                     continue
                 around = [grid[r][c] for r in range(max(row - 1, 0), min(row + 2, rows))
                           for c in range(max(column - 1, 0), min(column + 2, columns))
-                          if grid[r][c] is not None]
+                          if grid[r][c] is not None and (r, c) not in inside]
                 if around:
                     filled.append((row, column, sum(around) / len(around)))
         if not filled:
@@ -97,7 +140,7 @@ def write_png(path, pixels):
 
 
 rails = {"VDD": read_nodes(args.vdd, "VDD"), "VSS": read_nodes(args.vss, "VSS")}
-every = rails["VDD"] + rails["VSS"]
+every = rails["VDD"][0] + rails["VSS"][0]
 x0 = min(node[0] for node in every)
 y0 = min(node[1] for node in every)
 columns = int((max(node[0] for node in every) - x0) / args.um_per_bin) + 1
@@ -119,8 +162,8 @@ height = margin + 2 * panel_height + gap + margin
 image = [[BACKGROUND] * width for _ in range(height)]
 
 for index, rail in enumerate(("VDD", "VSS")):
-    nodes = rails[rail]
-    grid = raster(nodes, x0, y0, columns, rows)
+    nodes, block_drops = rails[rail]
+    grid = raster(nodes, block_drops, x0, y0, columns, rows)
     top = margin + index * (panel_height + gap)
     for row in range(rows):
         # Row 0 of the grid is the south edge, drawn at the bottom
@@ -131,6 +174,17 @@ for index, rail in enumerate(("VDD", "VSS")):
             for column, rgb in enumerate(rgb_line):
                 for step in range(zoom):
                     target[margin + column * zoom + step] = rgb
+
+    # Block outlines in dark grey
+    for bx0, by0, bx1, by1 in blocks.values():
+        row0, column0 = bin_of(bx0, by0, x0, y0, columns, rows)
+        row1, column1 = bin_of(bx1, by1, x0, y0, columns, rows)
+        left, right = margin + column0 * zoom, margin + (column1 + 1) * zoom - 1
+        upper, lower = top + (rows - 1 - row1) * zoom, top + (rows - row0) * zoom - 1
+        for x in range(left, right + 1):
+            image[upper][x] = image[lower][x] = (64, 64, 64)
+        for y in range(upper, lower + 1):
+            image[y][left] = image[y][right] = (64, 64, 64)
 
     worst = max(nodes, key=lambda node: node[2])
     centre_x = margin + int((worst[0] - x0) / args.um_per_bin) * zoom + zoom // 2
@@ -153,4 +207,4 @@ for row in range(bar_height):
 
 write_png(args.output, image)
 print(f"ir_map: {args.output}, {width} x {height} pixels, scale 0 to {scale:.2f} mV, "
-      f"{len(rails['VDD'])} VDD and {len(rails['VSS'])} VSS nodes")
+      f"{len(rails['VDD'][0])} VDD and {len(rails['VSS'][0])} VSS nodes, {len(blocks)} blocks")

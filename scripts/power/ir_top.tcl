@@ -102,6 +102,16 @@ foreach bank [dict keys $bank_mw] {
 }
 set banks_w [expr {1e-3 * [tcl::mathop::+ {*}[dict values $bank_mw]]}]
 
+# Bank outlines for the drop map, which shows each bank at its pin voltage
+set outlines [open $out/top_banks.csv w]
+puts $outlines "instance,x0_um,y0_um,x1_um,y1_um"
+foreach bank [dict keys $bank_mw] {
+  set box [[$block findInst $bank] getBBox]
+  puts $outlines [format "%s,%.3f,%.3f,%.3f,%.3f" $bank [expr {[$box xMin] / double($dbu)}] \
+                    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $outlines
+
 # ----------------------------------------------------------------------------
 # Solve each rail
 # ----------------------------------------------------------------------------
