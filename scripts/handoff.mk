@@ -14,9 +14,13 @@ HANDOFF_BAD    := $(BUILD)/handoff-bad
 HANDOFF_POWER := $(foreach load,$(POWER_LOADS),$(POWER_BUILD)/$(load)/levels.tsv)
 HANDOFF_IR    := $(POWER_BUILD)/ir/top.tsv $(POWER_BUILD)/ir/bank.tsv $(POWER_BUILD)/ir/ir_top_drop.png
 
-# A missing activity file is made by its netlist run
+# An activity file is made by its netlist run when it is missing or older
+# than the models. It is kept, because make would delete it as an
+# intermediate of the power rules.
 $(NETSIM_SAIF)/%.saif: $(NETSIM_BENCH_BINARY) $(NETSIM_SAIF_BINARY) tb/netlist/saif_pins.py
 	$(MAKE) --no-print-directory netsim-saif-$*
+
+.PRECIOUS: $(NETSIM_SAIF)/%.saif
 
 HANDOFF_SOURCES := \
   reports/power_workload.rpt=$(POWER_BUILD)/workload/power.rpt \
