@@ -123,7 +123,7 @@ final-checks:
 # fails if it passes or fails for another reason.
 ANALYSIS_BAD := $(ANALYSIS_OUT)/bad
 
-define expect_failure
+define analysis_refusal
 	@if $(2) > $(ANALYSIS_BAD)/$(1).log 2>&1; then echo "bad input $(1): passed"; exit 1; fi
 	@for pattern in $(3); do \
 	  grep -q -e "$$pattern" $(ANALYSIS_BAD)/$(1).log || { echo "bad input $(1): no '$$pattern'"; exit 1; }; \
@@ -148,23 +148,23 @@ analysis-bad:
 	sed '/^Block /y/0123456789/1111111111/' doc/specification.rst > $(ANALYSIS_BAD)/specification.rst
 	sed -e 's/^stitched .*/stitched   = true/' -e 's/^chains .*/chains     = 5/' flow/vrf_bank/targets.toml \
 	  > $(ANALYSIS_BAD)/bank_targets.toml
-	$(call expect_failure,flat_missing_spef, \
+	$(call analysis_refusal,flat_missing_spef, \
 	  FLAT_SDC=constraints/vrf_top/func.sdc FLAT_BANK_SPEF=$(ANALYSIS_BAD)/missing.spef $(BAD_FLAT), \
 	  "missing input")
-	$(call expect_failure,flat_300ps, \
+	$(call analysis_refusal,flat_300ps, \
 	  FLAT_SDC=$(ANALYSIS_BAD)/func_300ps.sdc FLAT_BANK_SPEF=$(ANALYSIS_BANK_SPEF) $(BAD_FLAT), \
 	  "FAULT setup WNS -" "FLAT FAIL")
-	$(call expect_failure,final_limits, \
+	$(call analysis_refusal,final_limits, \
 	  $(FINAL_CHECKS) LIMITS=$(ANALYSIS_BAD)/limits.toml SPEC=$(ANALYSIS_BAD)/specification.rst \
 	  BANK_DB=$(ANALYSIS_BANK_DB) TOP_DB=$(ANALYSIS_TOP_DB) KEEPOUT=$(BAD_KEEPOUT), \
 	  "MISS  SLVT share bank" "MISS  SLVT share top" "MISS  SLVT share block" "MISS  channel u_bank0-u_bank1" \
 	  "MISS  planned size" "MISS  keep-out instances" "MISS  keep-out supply wires" $(BAD_KEEPOUT_WIRES) \
 	  "FINAL CHECKS FAIL")
-	$(call expect_failure,final_swapped, \
+	$(call analysis_refusal,final_swapped, \
 	  $(FINAL_CHECKS) LIMITS=scripts/final_checks.toml SPEC=doc/specification.rst \
 	  BANK_DB=$(ANALYSIS_TOP_DB) TOP_DB=$(ANALYSIS_BANK_DB), \
 	  "holds vrf_top" "not vrf_bank")
-	$(call expect_failure,floorplan_chains, \
+	$(call analysis_refusal,floorplan_chains, \
 	  openroad -python -no_splash -threads 1 -exit scripts/check_floorplan.py $(ANALYSIS_BAD)/bank_targets.toml \
 	  $(ANALYSIS_BANK_DB) START_DB=$(ANALYSIS_BANK_START) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6, \
 	  "MISS  scan chain count" "PASS  every scan flop on a chain" "FLOORPLAN FAIL")

@@ -171,7 +171,7 @@ power-ir:
 
 POWER_BAD := $(POWER_BUILD)/bad
 
-define expect_failure
+define power_refusal
 	@if output=$$($(2) 2>&1); then \
 	  echo "$$output" | tail -3; echo "bad input, $(1): the script passed"; exit 1; \
 	fi; \
@@ -190,35 +190,35 @@ power_levels = mkdir -p $(1) && { \
 power-bad-inputs:
 	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
 	@printf '(SAIFILE\n(SAIFVERSION "2.0")\n(TIMESCALE 1 ps)\n(DURATION 1111000)\n(INSTANCE $(POWER_BENCH)\n)\n)\n' > $(POWER_BAD)/short.saif
-	$(call expect_failure,saif_scope.py on a file without the bench,\
+	$(call power_refusal,saif_scope.py on a file without the bench,\
 	  python3 scripts/power/saif_scope.py $(POWER_BAD)/short.saif other $(POWER_BAD)/other.saif,0 top-level scopes)
-	$(call expect_failure,power.tcl on a half window,\
+	$(call power_refusal,power.tcl on a half window,\
 	  $(MAKE) --no-print-directory -f scripts/power.mk POWER_BUILD=$(POWER_BAD)/window \
 	    POWER_SAIF_DIR=$(POWER_BAD) $(POWER_BAD)/window/short/levels.tsv,activity window 1111.0 ns)
-	$(call expect_failure,power.tcl on the wrong scope,\
+	$(call power_refusal,power.tcl on the wrong scope,\
 	  $(MAKE) --no-print-directory -f scripts/power.mk POWER_BUILD=$(POWER_BAD)/scope \
 	    POWER_SCOPE=$(patsubst %/,%,$(dir $(POWER_SCOPE))) power-workload,below $(POWER_MIN_ANNOTATED))
 	@$(call power_levels,$(POWER_BAD)/summary/workload,0.060,0.0072)
 	@$(call power_levels,$(POWER_BAD)/summary/third,0.024,0.0028)
 	@$(call power_levels,$(POWER_BAD)/summary/idle,0.012,0.0014)
-	$(call expect_failure,summary.tcl on an idle load of 20%,\
+	$(call power_refusal,summary.tcl on an idle load of 20%,\
 	  tclsh scripts/power/summary.tcl $(POWER_BAD)/summary 15 45 $(POWER_BAD)/summary/power.rpt,POWER FAIL)
 	@printf '[power]\nsources.VDD = [["M8", 25.0, 25.0]]\nsources.VSS = [["M9", 75.0, 25.0]]\n' > $(POWER_BAD)/sources.toml
-	$(call expect_failure,sources.py on an M8 feed point,\
+	$(call power_refusal,sources.py on an M8 feed point,\
 	  python3 scripts/power/sources.py $(POWER_BAD)/sources.toml $(POWER_BAD) --layer M9 --size 1.6 --supply 0.7,is on M8)
 	@printf '[power]\nsources.VDD = [["M9", 0.0, 0.0]]\nsources.VSS = [["M9", 0.0, 0.0]]\n' > $(POWER_BAD)/corner.toml
 	@python3 scripts/power/sources.py $(POWER_BAD)/corner.toml $(POWER_BAD)/corner --layer M9 --size 1.6 --supply 0.7 > /dev/null
-	$(call expect_failure,ir_top.tcl with a feed point off the grid,\
+	$(call power_refusal,ir_top.tcl with a feed point off the grid,\
 	  $(POWER_LIBS_SET); $(POWER_ENV) IR_OUT=$(POWER_BAD)/corner IR_DB=$(POWER_TOP_DB) IR_BANK_LIB=$(POWER_BANK_LIB) \
 	    IR_LEVELS=$(POWER_BAD)/summary/workload/levels.tsv IR_SOURCES=$(POWER_BAD)/corner IR_LAYER=$(IR_LAYER) \
 	    openroad -threads 1 -no_init -exit scripts/power/ir_top.tcl,lies on no $(IR_LAYER) wire of VDD)
 	@grep -v u_bank $(POWER_BAD)/summary/workload/levels.tsv > $(POWER_BAD)/no_banks.tsv
-	$(call expect_failure,ir_bank.tcl with no bank,\
+	$(call power_refusal,ir_bank.tcl with no bank,\
 	  IR_LEVELS=$(POWER_BAD)/no_banks.tsv IR_OUT=$(POWER_BAD)/ir POWER_SUPPLY_V=0.7 IR_LOAD_FACTOR=1.25 \
 	  openroad -threads 1 -no_init -exit scripts/power/ir_bank.tcl,gives no bank)
 	@printf 'VDD\t20.0\t19.0\t3.571\t1.25\nVSS\t5.0\t5.0\t0.893\t1.25\nbanks_mw\t90\ntop_cells_mw\t5\nsram_mw\t32.0\ndatabase\ttop.odb\nfeed_points\t304\t320\nworst_VDD\t10.0\t20.0\tM1\t-\nworst_VSS\t10.0\t20.0\tM1\t-\n' > $(POWER_BAD)/top.tsv
 	@printf 'VDD\t1.0\t0.179\t1.25\nVSS\t1.0\t0.179\t1.25\ncell_worst_mv\t1.0\t1.0\ncopy\tu_bank0\ncells_mw\t7\nsram_mw\t4.0\ndatabase\tbank.odb\nworst_VDD\t10.0\t20.0\tM1\t-\nworst_VSS\t10.0\t20.0\tM1\t-\n' > $(POWER_BAD)/bank.tsv
-	$(call expect_failure,ir_budget.tcl on a top drop of 3.6%,\
+	$(call power_refusal,ir_budget.tcl on a top drop of 3.6%,\
 	  tclsh scripts/power/ir_budget.tcl $(POWER_BAD)/top.tsv $(POWER_BAD)/bank.tsv signoff/vrf_top.limits.toml \
 	    signoff/vrf_bank.limits.toml $(IR_TOTAL_MAX_PCT) $(POWER_SUPPLY_V) $(POWER_BAD)/ir.rpt,IR FAIL)
 	@echo "power-bad-inputs: every script refused its bad input"
