@@ -663,7 +663,11 @@ read for the slow and the fast corner. The repairs are made in this order:
    stronger one, and then a buffer halfway between its driver and itself.
 3. Hold is repaired in the functional mode with a margin of 3 ps, and hold and
    removal in shift with a margin of 15 ps, each keeping 10 ps of setup on
-   the paths through the new buffers.
+   the paths through the new buffers. In the functional pass the early delay
+   of the bank views' output arcs is derated to 0.85 in place of 0.95,
+   because the views read hold from the bank outputs 35 ps too well against
+   flat timing at SS (read data of every bank in top_route_6), on arcs of
+   about 450 ps.
 
 New and resized cells are legalized with every other cell locked, the nets on
 them lose their wires, and global and detailed routing run incrementally, so

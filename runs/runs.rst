@@ -41,6 +41,10 @@ top_route_4     LEVELS 6  whole flow, sign-off   -36.0 / +1050.7 / -36.0    -69 
 top_route_5     LEVELS 6  whole flow, sign-off   -11.2 / +1076.6 / -11.2    -12      -3.5      0         0        SIGNOFF OPEN, slack and slew
 top_eco_2       LEVELS 6  threshold swaps        +10.4 / +1076.6 / +10.4    0        -3.5      n.a.      n.a.     100 swaps, 2 slew pins left, no GDS
 mutant_18       LEVELS 6  lookup default proved  n.a.                       n.a.     n.a.      n.a.      n.a.     survivor 18 unreachable, 78 s proof
+bank_signoff_4  LEVELS 6  empty build, sign-off   +21.6 / +4688 / +21.6      0        +7.5      0         0        SIGNOFF PASS, die 7,499.5 um2
+top_route_6a    LEVELS 6  route stopped          -88.0 at global route      -198     +9.9      0         no       hold guard 40 ps, stock repair kept
+top_route_6     LEVELS 6  whole flow, sign-off   +20.0 / +1078.5 / +20.0    0        +4.7      0         0        SIGNOFF PASS; flat hold -10.4 ps
+top_route_6b    LEVELS 6  repair stage again     +18.6 / +1078.5 / +18.6    0        +4.6      0         0        12 hold buffers; flat hold +12.8 ps
 ==============  ========  =====================  =========================  =======  ========  ========  =======  ========================================
 
 The records are ``bank_place_1.rst`` (with 1a and 1b), ``bank_checks_1.rst``,
@@ -49,7 +53,7 @@ the tree run bank_cts_1), ``bank_signoff_1.rst``, ``bank_signoff_2.rst``,
 ``top_route_1.rst``, ``top_route_2.rst``, ``top_route_3.rst``,
 ``top_signoff_1.rst``, ``grid_ir_1.rst``, ``top_eco_1.rst``, ``top_grt_1.rst``,
 ``release_1.rst``, ``views_1.rst``, ``top_route_4.rst``, ``top_route_5.rst``,
-``top_eco_2.rst`` and ``mutant_18.rst``. The pictures are ``vrf_bank_placed.png``,
+``top_eco_2.rst``, ``mutant_18.rst`` and ``top_route_6.rst`` (with 6a and bank_signoff_4). The pictures are ``vrf_bank_placed.png``,
 ``vrf_top_placed.png``, ``vrf_bank_routed.png`` and ``vrf_top_routed.png``.
 ``signoff.csv`` holds the main figures of the whole sign-off runs, written by
 ``signoff run --record``.

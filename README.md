@@ -16,41 +16,43 @@ in flip-flops and every version in two `fakeregfile_64x64` SRAM macros.
 
 ![Routed top level](runs/vrf_top_routed.png)
 
-The design is **not signed off**. The bank is signed off: the whole `signoff`
-run on the layout of release_1 (a clean `make signoff` of commit 6be2a12, run
-record `runs/release_1.rst`), at commit 6756e23, gave **SIGNOFF PASS**
-(bank_signoff_3). The top was routed again in top_route_5 (flow of commit
-e2fdb42, with the bank views of tables over the input transition) and gave
-SIGNOFF OPEN: 27 checks passed, and slack and electrical are open on three
-small misses, which stand in `signoff/pending` and under "Open" below.
-No clean `make signoff` has run since release_1: top_route_5 and its own
-checks ran from the working checkout. The RTL is frozen at commit a667ded.
+Both levels reach **SIGNOFF PASS** in whole `signoff` runs of this session's
+build: the bank on the layout that release_1 gave and that an empty build
+reproduced (bank_signoff_4), and the top in top_route_6 (flow of commit
+863740e, with the routed repair stage). One own check is still open: flat
+timing finds a hold miss of 10.4 ps at SS from bank 0's read data into the
+BIST signature, which the bank views read too well. The routed repair now
+covers it, and its rerun on the same layout (top_route_6b, at the commit that
+adds the derate) passes the flat sessions that were run (see "Open"). The runs
+came from the working checkout, so the design is **not yet signed off**: that
+needs one clean `make signoff` with every own script passing, which is the
+release run. The RTL is frozen at commit a667ded.
 
 ## Targets and results
 
-Bank figures are from release_1 and bank_signoff_3; top and block figures
-from top_route_5 and its own checks, on the routed bank of release_1. Timing is
-`signoff`'s, with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold
-uncertainty, at SS (0.63 V, 100 C), TT and FF. The SRAM has only a
-typical-corner model, so paths through it, its power and the IR drop are
-estimates.
+Bank figures are from bank_signoff_4, top and block figures from top_route_6
+and its own checks. Timing is `signoff`'s, with extracted parasitics, 5% OCV,
+30 ps setup and 8 ps hold uncertainty, at SS (0.63 V, 100 C), TT and FF. The
+SRAM has only a typical-corner model, so paths through it, its power and the
+IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench in every whole run |
-| Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF) | release_1, bank_signoff_3 |
-| Top timing, every mode and corner | slack >= 0 | setup -11.2 ps (func, bist SS, one input path, open); hold +3.7 ps; removal -3.5 ps in shift at FF (open) | top_route_5 |
-| Flat timing across the hierarchy | slack >= 0 | setup -11.2 ps (the same top path, open), hold +2.8 ps; every bank boundary met | top_route_5, `make flat-timing` |
-| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.481% (VDD) | bank_signoff_3, top_route_5 |
-| IR drop at 1.25 x full load (own) | 3% | 1.520% VDD, 1.502% VSS | top_route_5, `make ir` |
-| Power, idle and one third | 15% and 45% | 5.14% and 34.00% of 72.94 mW of standard cells | top_route_5, `make power` |
-| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | bank_signoff_3, top_route_5 |
-| Clock slew | 60 ps | bank 29.1 ps; top 32.7 ps | bank_signoff_3, top_route_5 |
-| Slew, capacitance | 320 ps | bank met; top 5 pins over at SS, worst 371 ps (open) | top_route_5 |
-| SLVT share | at most 28% | bank 5.55%, top 11.28%, block 5.83% | `make final-checks` on top_route_5 |
-| Instances | routed plan 280,644 +-15% | 300,469 with taps (+7.1%) | `make final-checks` on top_route_5 |
-| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains) | top_route_5, `make netsim` |
-| Coverage, mutants | 90% | 100% lines and branches | every whole run |
+| Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF) | bank_signoff_4 |
+| Top timing, every mode and corner | slack >= 0 | setup +20.0 ps (func, bist SS), hold +4.7 ps (FF), removal +8.3 ps (shift, FF) | top_route_6 |
+| Flat timing across the hierarchy | slack >= 0 | top_route_6: setup +21.7 ps, hold -10.4 ps at SS on 5 BIST signature bits from bank 0; top_route_6b (repair with the bank-output derate): hold +12.8 ps SS, +4.6 ps FF, setup +20.2 ps, in four of six flat sessions | `make flat-timing` |
+| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.483% (VDD) | bank_signoff_4, top_route_6 |
+| IR drop at 1.25 x full load (own) | 3% | 1.466% VDD, 1.344% VSS | top_route_6, `make ir` |
+| Power, idle and one third | 15% and 45% | 5.11% and 34.06% of 73.44 mW of standard cells | top_route_6, `make power` |
+| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | bank_signoff_4, top_route_6 |
+| Clock slew; port skew | 60 ps; 55.6 ps | bank 29.1 ps, 30.8 ps; top 33.4 ps, 21.3 ps | bank_signoff_4, top_route_6 |
+| Slew, capacitance | 320 ps | bank met; top met, worst 279.9 ps | top_route_6 |
+| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | bank_signoff_4, top_route_6 |
+| SLVT share | at most 28% | bank 5.55%, top 12.88%, block 5.94% | `make final-checks` on top_route_6 |
+| Instances | routed plan 280,644 +-15% | 301,566 with taps (+7.5%) | `make final-checks` on top_route_6 |
+| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains) | top_route_6, `make netsim` |
+| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | every whole run |
 
 ## Status
 
@@ -58,36 +60,43 @@ Closed:
 
 - RTL of both levels, frozen at commit a667ded; reference model, vectors,
   Murphi models; testbench with coverage of 100% at both levels.
-- The bank: SIGNOFF PASS (bank_signoff_3, whole run, lock compared).
-- The top's M7 width DRC, reset removal at SS and TT, the clock leaf and the
-  levels check (top_route_4 and top_route_5).
-- Bank timing views that agree with flat timing at the inputs within 4 ps
-  (tables over the input transition, with the SDC's derates; run record
-  views_1), and flat timing of every bank boundary.
-- `make signoff` from a clean checkout to a verdict at both levels
-  (release_1, 4 h 24 min on 12 threads), and the own checks of what `signoff`
-  does not measure, each seen to fail on a bad input (`make selftest`).
-- CI (`.ci/run`, which calls `make ci`).
+- The bank: SIGNOFF PASS (bank_signoff_4, whole run, lock compared, outline
+  goal met).
+- The top: SIGNOFF PASS (top_route_6, whole run with `--record`, lock
+  compared, 29 checks). The setup miss at u_port.rf_ready came from hold
+  buffers that the repairs put on the shared start of the core inputs' fanout
+  without a setup guard, while every input path is derated over the whole
+  700 ps of insertion. Hold buffers now keep 80 ps of setup slack on the paths
+  through them. The spine slew is closed by repeaters spaced at 120 um, and
+  reset removal in shift by a 25 ps margin at global route.
+- A routed repair stage in the chain of `make` (`make top-eco`): extraction in
+  a session of its own, threshold swaps, sizing, buffers and hold repair, then
+  incremental global and detailed routing of the touched nets only. In
+  top_route_6 it swapped six drivers and routed nothing.
 - Top mutant 18, an inverted bit of the restore lookup's default in the bank
   (`rtl/bank/vrf_tags.sv`, line 102), is proved unreachable by induction
   (`make formal-restore`, 78 s, run record mutant_18). `signoff` still lists it
   as its one survivor, because its own proof does not finish on the flat top.
+- Bank timing views that agree with flat timing at the inputs within 4 ps
+  (run record views_1); the top's hand-off views now carry the SDC's derates
+  and leave the sensor keep-out free in their LEF.
+- `make signoff` from a clean checkout to a verdict at both levels
+  (release_1), the own checks of what `signoff` does not measure, each seen to
+  fail on a bad input (`make selftest`), and CI (`.ci/run`, which calls
+  `make ci`).
 
 Open (each in `signoff/pending` with figure and cause):
 
-- Top setup -11.2 ps at SS on the core-port input wr_addr[9] to
-  u_port.rf_ready, where three hold buffers take 134 ps; the global-route
-  repair could not reach its margin there.
-- Top removal -3.5 ps in shift at FF on two reset synchronizer flops, met at
-  global route (+11.7 ps) and lost in detailed routing.
-- Top slew over 320 ps on 5 spine pins at SS (worst 371 ps) and 1 at TT.
-- Threshold swaps on the routed top (`make top-eco-vt`, run record
-  top_eco_2) close the setup miss in sign-off (+10.4 ps) and three of the slew
-  pins; the removal and two slew pins need buffers, so a repair with routing.
-  The one tried so far rerouted the whole design (top_eco_1).
-- The SRAM has only a typical-corner model. The bank views read hold from the
-  bank's outputs up to 38 ps too well (one table for both analyses); flat
-  timing covers it (read data hold +2.8 ps flat at SS).
+- Flat timing: hold -10.4 ps at SS in func and bist in top_route_6, from bank
+  0's read data through one gate into five bits of u_bist.signature (TNS -39.7
+  ps). The bank views read hold from every bank's read data 35 ps too well, so
+  sign-off on the views passes it. The routed repair derates the views'
+  output arcs for its hold pass; on the same layout (top_route_6b) it added 12
+  hold buffers, routed 25 nets again, and flat hold rose to +12.8 ps at SS,
+  with slack, electrical and clocks passing in sign-off. Not yet in a whole
+  run.
+- No clean `make signoff` has run on this flow yet; it is the release run.
+- The SRAM has only a typical-corner model.
 
 ## Layout of the repository
 
@@ -121,6 +130,7 @@ where the flow installs it; none of its files are copied here.
 | `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
 | `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
 | `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks and last `make handoff` (4 h 24 min on 12 threads in release_1, before the hand-off step) |
+| `make top-eco`, `make top-clocks-cts` | the top's routed repair stage; the clock report after the tree on the placement estimate |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing and final floorplan checks |
