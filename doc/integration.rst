@@ -821,8 +821,11 @@ clean ``make signoff`` has run since release_1.
 Open items
 ----------
 
-The items that integration must know about are listed below. The first three
-are rows of ``signoff/pending``.
+The items that integration must know about are listed below. The tables of
+section 9.1 still give top_route_5. In top_route_6 the top reached SIGNOFF PASS
+in a whole run, which closed the setup, removal and slew misses of
+top_route_5, and the bank reached it again on a rebuilt layout
+(bank_signoff_4). The first item is the one row of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -831,40 +834,20 @@ are rows of ``signoff/pending``.
    * - Item
      - Cause and state
      - Remedy
-   * - Setup at SS in func and bist (section 9.1)
-     - One input path, ``wr_addr[9]`` to ``u_port.rf_ready``, where three hold
-       buffers take 134 ps. The repair after global routing could not reach
-       its margin there.
-     - Threshold swaps on the routed top close it in sign-off (+10.4 ps,
-       top_eco_2), but they are not yet a stage of the flow and their
-       database has no GDS
-   * - Removal in shift at FF (section 9.1)
-     - ``rst_n`` to two of the four reset synchronizer flip-flops. Met at
-       global route (+11.7 ps) and lost in detailed routing
-     - A buffer, so a repair with routing
-   * - Slew at SS and TT (section 9.1)
-     - Spine nets that the repair after global routing left within its 20%
-       margin and detailed routing then lengthened. The swaps of top_eco_2
-       leave two pins at SS (worst ``place14909/A``, 353 ps) and one at TT
-     - A larger driver or a buffer, so a repair with routing
-   * - Top views without derates
-     - ``view_tables.py`` finds no derate in the top's SDC (section 8.2),
-       so the top's setup and hold values lack the OCV derates that the
-       bank's carry. In the views of the full run after top_route_5 every
-       joined value equals that of its single-transition session
-     - Read the top's derates in ``view_tables.py`` and write the views again
+   * - Flat hold at SS from the bank outputs
+     - Read too well by the bank views (section 8.3), 35 ps on every bank's
+       read data. Flat timing of top_route_6 gave -10.4 ps on five BIST
+       signature bits fed from ``u_bank0``
+     - The routed repair derates the views' output arcs for its hold pass.
+       On the same layout (top_route_6b) flat hold rose to +12.8 ps; not yet
+       in a whole run
    * - SRAM model
      - Typical corner only, no layout, power taken at 2 mW or at its Liberty
        value
      - A characterized macro
-   * - Hold read from the bank views
-     - Read too well from the bank outputs (section 8.3)
-     - Judged by flat timing
-   * - Top mutant 18
-     - Survives, believed unreachable, no proof run
-     - A proof, or a test that kills it
-   * - Keep-out in the abstract
-     - The LEF of the full run after top_route_5 obstructs the whole outline
-       on every layer, the keep-out included, so the abstract leaves no room
-       for the sensor
-     - An abstract with the keep-out cut out of its obstructions
+   * - Top views and abstract
+     - The views of runs up to top_route_6 carry no derate, and their LEF
+       obstructs the keep-out on every layer
+     - Fixed in the flow (``view_tables.py`` reads the top's derates,
+       ``lef_keepout.py`` cuts the keep-out out of the LEF); in effect from
+       the next full run
