@@ -282,11 +282,11 @@ measured drops are listed below.
 ========================= ======= ========= ================ ================ ============
 Analysis                  Level   Share     VDD              VSS              Run
 ========================= ======= ========= ================ ================ ============
-Sign-off, full load       top     1.9%      1.481% (est.)    not recorded     top_route_5
+Sign-off, full load       top     1.9%      1.483% (est.)    1.244% (est.)    top_route_6
 Sign-off, full load       bank    0.5%      0.448% (est.)    0.416% (est.)    release_1
-Own, 1.25 x full load     top     2.375%    0.958% (est.)    not recorded     top_route_5
-Own, 1.25 x full load     bank    0.625%    0.562% (est.)    not recorded     top_route_5
-Own, 1.25 x full load     block   3%        1.520% (est.)    1.502% (est.)    top_route_5
+Own, 1.25 x full load     top     2.375%    0.904% (est.)    0.821% (est.)    top_route_6
+Own, 1.25 x full load     bank    0.625%    0.562% (est.)    0.523% (est.)    top_route_6
+Own, 1.25 x full load     block   3%        1.466% (est.)    1.344% (est.)    top_route_6
 ========================= ======= ========= ================ ================ ============
 
 Both analyses draw the SRAM current from its typical model and differ in the
@@ -304,11 +304,11 @@ apart. The figures are listed below.
 =================================== ================== ======== ============
 Figure                              Value              Limit    Run
 =================================== ================== ======== ============
-Full load (test=workload), cells    72.94 mW                    top_route_5
-One third (test=third), of full     34.00%             45%      top_route_5
-Idle (test=idle), of full           5.14%              15%      top_route_5
+Full load (test=workload), cells    73.44 mW                    top_route_6
+One third (test=third), of full     34.06%             45%      top_route_6
+Idle (test=idle), of full           5.11%              15%      top_route_6
 SRAM macros, 16 at 2 mW each        32 mW (est.)                design
-Sign-off's power at the workload    183.3 mW (est.)             top_route_5
+Sign-off's power at the workload    183.8 mW (est.)             top_route_6
 =================================== ================== ======== ============
 
 Sign-off's figure counts each SRAM at its Liberty power, which the bank's run
@@ -359,10 +359,10 @@ bank-clocks``) gives the latency of the port registers apart.
 =============================================== ============== ============
 Figure (SS)                                     Value          Run
 =============================================== ============== ============
-Top, mean insertion delay at the registers      683 ps         top_route_5
-Top, skew over all registers                    116 ps         top_route_5
-Top, skew of the port registers, clk / aclk     23 / 16 ps     release_1
-Top, clock slew, worst                          32.7 ps        top_route_5
+Top, mean insertion delay at the registers      681 ps         top_route_6
+Top, skew over all registers                    141 ps         top_route_6
+Top, skew of the port registers, clk / aclk     21 / 6 ps      top_route_6
+Top, clock slew, worst                          33.4 ps        top_route_6
 Top, bank tree from the port to each bank pin   about 330 ps   top_route_2
 Bank, mean insertion delay                      323 ps         release_1
 Bank, skew over all registers                   43 ps          release_1
@@ -370,8 +370,9 @@ Bank, skew of the port registers                31 ps          release_1
 Bank, clock slew, worst                         29.1 ps        release_1
 =============================================== ============== ============
 
-The skew of the top's port registers was not recorded for top_route_5. The
-release_1 figure is of the earlier layout.
+The skew of the top's port registers is sign-off's, in the functional mode.
+In shift, which counts every register, it is 121 ps, set by the one register
+``u_reset.bank_reset_n[0]``, whose clock arrives 87 ps after the mean.
 
 Latency in the views
 --------------------
@@ -760,8 +761,9 @@ Status
 Results
 -------
 
-The top of top_route_5 was routed on the bank of release_1, whose layout
-was signed off in bank_signoff_3. The verdicts and the timing of both
+The top of top_route_6 was routed on the bank rebuilt from an empty build,
+whose layout equals release_1's and was signed off in bank_signoff_4. The
+verdicts and the timing of both
 levels are listed below. Setup and hold are the worst slack in ps at SS, TT
 and FF.
 
@@ -774,55 +776,56 @@ and FF.
      - vrf_bank
      - Runs
    * - Verdict
-     - SIGNOFF OPEN, 27 checks passed
-     - SIGNOFF PASS, 27 checks passed
-     - top_route_5, bank_signoff_3
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
+     - top_route_6, bank_signoff_4
    * - Setup, func and bist
-     - -11.2 / +189.3 / +291.1
+     - +20.0 / +213.0 / +311.8
      - +21.6 / +122.1 / +175.2
-     - top_route_5, release_1
+     - top_route_6, bank_signoff_4
    * - Setup, shift
-     - +1,076.6 / +1,087.2 / +1,093.9
+     - +1,078.5 / +1,088.2 / +1,094.7
      - +4,688 / +4,781 / +4,831
-     - top_route_5, release_1
+     - top_route_6, bank_signoff_4
    * - Hold, every mode
-     - +3.7 / +9.5 / +5.9
+     - +12.9 / +14.9 / +4.7
      - +32.6 / +21.6 / +7.5
-     - top_route_5, release_1
+     - top_route_6, bank_signoff_4
    * - Removal, shift
-     - +44.8 / +17.9 / -3.5
+     - +82.5 / +35.1 / +8.3
      - n.a.
-     - top_route_5
+     - top_route_6
    * - Flat timing of the block
-     - Setup -11.2 in func and bist at SS, hold +2.8 at worst
-     - Every bank boundary met
-     - top_route_5
+     - Hold -10.4 at SS in func and bist (five BIST signature bits), setup
+       +21.7; top_route_6b: hold +12.8 at SS, +4.6 at FF in the four sessions
+       run
+     - Every other bank boundary met
+     - top_route_6, top_route_6b
    * - DRC markers judged, LVS, router
      - 0, pass, 0
      - 0, pass, 0
-     - top_route_5, release_1
+     - top_route_6, bank_signoff_4
    * - DRC markers of stock rules, not judged
-     - 438,748 in 17 rules
+     - 441,404 in 17 rules
      - 12,302
-     - top_route_5, release_1
+     - top_route_6, bank_signoff_4
    * - Pins over the 320 ps slew limit
-     - 5 at SS (worst 371 ps), 1 at TT, none at FF
+     - none (worst 279.9 ps at SS)
      - none
-     - top_route_5, release_1
+     - top_route_6, bank_signoff_4
    * - SLVT share (limit 28%)
-     - 11.28%, block 5.83%
+     - 12.88%, block 5.94%
      - 5.55%
-     - top_route_5
+     - top_route_6
 
 The kit has no antenna rules, so antenna is not checked at either level. The
-top of top_route_5 and its own checks ran from the working checkout, and no
+runs of both levels and their own checks ran from the working checkout, and no
 clean ``make signoff`` has run since release_1.
 
 Open items
 ----------
 
-The items that integration must know about are listed below. The tables of
-section 9.1 still give top_route_5. In top_route_6 the top reached SIGNOFF PASS
+The items that integration must know about are listed below. In top_route_6 the top reached SIGNOFF PASS
 in a whole run, which closed the setup, removal and slew misses of
 top_route_5, and the bank reached it again on a rebuilt layout
 (bank_signoff_4). The first item is the one row of ``signoff/pending``.
