@@ -23,6 +23,18 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The bank's timing views hold one clock-to-output table, written from the
+# late analysis. The kit's Liberty gives input pins a capacitance range whose
+# low end the early analysis takes, so inside a bank the earliest arrival at
+# an output lies up to 8.1% below the table at SS (7.4% at TT, 6.9% at FF;
+# run record views_2). The views' output arcs are therefore derated early by
+# 0.86 in place of 0.95 (0.95 x 0.919 = 0.873 at SS, rounded down). Flat
+# timing has no bank view, and the derate falls away there.
+set bank_views [get_lib_cells -quiet */vrf_bank]
+if {[llength $bank_views]} {
+  set_timing_derate -early 0.86 -cell_delay $bank_views
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

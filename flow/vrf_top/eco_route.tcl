@@ -225,17 +225,10 @@ utl::info FLW 997 "eco_route: $buffers slew buffers"
 foreach inst [$block getInsts] {
   set existing([$inst getName]) 1
 }
-# The bank views read hold from the bank outputs 35 ps too well against flat
-# timing at SS, on output arcs of about 450 ps, so their early delay is
-# derated to ECO_BANK_EARLY (0.85 in place of the SDC's 0.95) for the
-# functional pass and set back after it.
-set bank_early [expr {[info exists ::env(ECO_BANK_EARLY)] ? $::env(ECO_BANK_EARLY) : 0.85}]
-set banks [get_cells u_bank*]
-set_timing_derate -early $bank_early -cell_delay $banks
-utl::info FLW 986 "eco_route: bank output arcs derated early by $bank_early for hold"
+# The SDC derates the bank views' output arcs early (0.86), since the views
+# hold one table, written from the late analysis.
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $hold_guard -setup_margin $setup_goal -verbose
-set_timing_derate -early 0.95 -cell_delay $banks
 shift_mode 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_goal -verbose
 shift_mode 0

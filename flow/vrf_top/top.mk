@@ -90,7 +90,7 @@ top-route: top-grt
 # touched nets only. Its database 5_2_eco.odb takes the fill cells, and the
 # final stage, the GDS and the views are built from it.
 TOP_ECO_SDC      := constraints/vrf_top/func.sdc
-TOP_ECO_SETTINGS := ECO_SLEW_LIMIT=280 ECO_SETUP_MARGIN=10 ECO_HOLD_GUARD=3 ECO_HOLD_MARGIN=15 ECO_BANK_EARLY=0.85
+TOP_ECO_SETTINGS := ECO_SLEW_LIMIT=280 ECO_SETUP_MARGIN=10 ECO_HOLD_GUARD=3 ECO_HOLD_MARGIN=15
 
 top-eco: top-route
 	$(STAGE) $(TOP_STAMPS)/eco '$(TOP_DONT_USE) $(TOP_ECO_SETTINGS)' \
