@@ -752,8 +752,31 @@ Root clock-gate wake, setup               29 ps pessimistic      top_route_5
 Hold from the bank outputs                up to 38 ps optimistic top_route_5
 ========================================= ====================== ==============
 
-The output arcs hold one table for both analyses, so hold from the bank's
-outputs is judged by flat timing.
+Each output arc holds one clock-to-output table, which
+``write_timing_model`` takes from the late analysis. The kit's Liberty gives
+each input pin a capacitance range, and the early analysis takes its low
+end, so inside a level the earliest arrival at an output lies below the
+table by more than the early derate allows for. ``make view-arcs`` times each
+level as its views are written, without derates, and divides the earliest
+arrival at every output by the table (run record views_2).
+
+=============  ===========  ===========  ===========  =============================
+Level          SS           TT           FF           Early derate on its views
+=============  ===========  ===========  ===========  =============================
+``vrf_bank``   0.919        0.926        0.931        0.86, set by the top's SDC
+``vrf_top``    0.923        0.926        0.929        0.87 or less, by the chip
+=============  ===========  ===========  ===========  =============================
+
+The figures are the smallest ratio of the level's outputs (top_route_6's
+layout). A view is not optimistic where its early derate E is at most 0.95
+times the ratio: 0.873 for the bank at SS and 0.877 for the top. The top's
+constraints therefore derate the bank views' cell delays early by 0.86 in
+every mode, and the chip must time ``vrf_top``'s views with an early cell
+derate of 0.87 or less on the ``vrf_top`` cell, for example
+``set_timing_derate -early 0.87 -cell_delay [get_lib_cells */vrf_top]``.
+With the derate the bank views read hold from every bank output 2.5 to 19 ps
+worse than flat timing, and setup at the bank inputs within 2.6 ps of it
+(run record views_2).
 
 Status
 ======

@@ -45,10 +45,11 @@ ANALYSIS_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 ANALYSIS_LIBS = $(shell $(call ANALYSIS_ORFS,$(1)) print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')
 ANALYSIS_LIBS_slow = $(call ANALYSIS_LIBS,bank,SLOW)
 ANALYSIS_LIBS_fast = $(call ANALYSIS_LIBS,bank,FAST)
+ANALYSIS_LIBS_typical = $(call ANALYSIS_LIBS,bank,TYPICAL)
 
-.PHONY: analysis analysis-stage-inputs flat-timing final-checks analysis-bad
+.PHONY: analysis analysis-stage-inputs flat-timing final-checks analysis-bad view-arcs view-arcs-bad
 
-analysis: flat-timing final-checks
+analysis: flat-timing final-checks view-arcs
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of an earlier stage
@@ -103,6 +104,57 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_session,$(word 1,$(subst _, ,$(run
 flat-timing: $(FLAT_SESSIONS)
 	set -o pipefail; python3 scripts/final_checks_boundary.py $(FLAT_DIR) $(ANALYSIS_MODES) -- $(ANALYSIS_CORNERS) \
 	  | tee $(FLAT_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Clock-to-output tables of the views
+# ----------------------------------------------------------------------------
+# Each level is timed as its views are written, without derates, and the
+# earliest arrival at each output is compared with the view's table (run
+# record views_2). The bank's views are judged against the early derate that
+# the top's constraints put on them; the top's ratios are reported for the
+# integration notes. Both SDCs set a load of 4 fF on every output.
+VIEW_ARCS_DIR     := $(ANALYSIS_OUT)/view_arcs
+VIEW_ARCS_CORNERS := slow typical fast
+VIEW_ARCS_LOAD    := 4
+ANALYSIS_TOP_VIEWS := $(if $(filter handoff,$(ANALYSIS_SOURCE)),$(BUILD)/handoff/vrf_top,$(BUILD)/vrf_top/abstract)
+
+$(VIEW_ARCS_DIR)/%.sdc: constraints/%/func.sdc
+	@mkdir -p $(VIEW_ARCS_DIR)
+	grep -v set_driving_cell $< > $@
+
+define view_arcs_session
+$(VIEW_ARCS_DIR)/vrf_$(1)_$(2).tsv: $(VIEW_ARCS_DIR)/vrf_$(1).sdc scripts/view_arcs.tcl \
+    $(if $(filter bank,$(1)),$(ANALYSIS_BANK_V) $(ANALYSIS_BANK_SPEF),$(ANALYSIS_TOP_V) $(ANALYSIS_TOP_SPEF) $(ANALYSIS_VIEWS)/vrf_bank_$(2).lib)
+	@echo "sta: clock-to-output arrivals of vrf_$(1), $(2)"
+	@ARCS_LIBS='$$(ANALYSIS_LIBS_$(2))' ARCS_DESIGN=vrf_$(1) ARCS_SDC=$(VIEW_ARCS_DIR)/vrf_$(1).sdc ARCS_OUT=$$@.tmp \
+	ARCS_V=$(if $(filter bank,$(1)),$(ANALYSIS_BANK_V),$(ANALYSIS_TOP_V)) \
+	ARCS_SPEF=$(if $(filter bank,$(1)),$(ANALYSIS_BANK_SPEF),$(ANALYSIS_TOP_SPEF)) \
+	ARCS_VIEWS=$(if $(filter top,$(1)),$(ANALYSIS_VIEWS)/vrf_bank_$(2).lib) \
+	  sta -no_splash -threads 1 -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log 2>&1 \
+	  || { tail -3 $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log; exit 1; }
+	@grep -q '^VIEW ARCS: ' $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log || { tail -3 $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach level,bank top,$(foreach corner,$(VIEW_ARCS_CORNERS),$(eval $(call view_arcs_session,$(level),$(corner)))))
+
+VIEW_ARCS_TSV := $(foreach level,bank top,$(foreach corner,$(VIEW_ARCS_CORNERS),$(VIEW_ARCS_DIR)/vrf_$(level)_$(corner).tsv))
+
+view-arcs: $(VIEW_ARCS_TSV)
+	set -o pipefail; { python3 scripts/view_arcs.py --level vrf_bank --load $(VIEW_ARCS_LOAD) --views $(ANALYSIS_VIEWS) \
+	    --arrivals $(VIEW_ARCS_DIR) --sdc constraints/vrf_top/func.sdc $(VIEW_ARCS_CORNERS) && echo && \
+	  python3 scripts/view_arcs.py --level vrf_top --load $(VIEW_ARCS_LOAD) --views $(ANALYSIS_TOP_VIEWS) \
+	    --arrivals $(VIEW_ARCS_DIR) $(VIEW_ARCS_CORNERS); } | tee $(VIEW_ARCS_DIR)/summary.txt
+
+# The bank views' derate put back to the top's own 0.95 must fail.
+view-arcs-bad: $(VIEW_ARCS_TSV)
+	@mkdir -p $(ANALYSIS_BAD)
+	sed 's/^\(  set_timing_derate -early \)[0-9.]*\( -cell_delay \$$bank_views\)$$/\10.95\2/' \
+	  constraints/vrf_top/func.sdc > $(ANALYSIS_BAD)/func_view_derate.sdc
+	grep -q -- '-early 0.95 -cell_delay $$bank_views' $(ANALYSIS_BAD)/func_view_derate.sdc
+	$(call analysis_refusal,view_arcs_derate, \
+	  python3 scripts/view_arcs.py --level vrf_bank --load $(VIEW_ARCS_LOAD) --views $(ANALYSIS_VIEWS) \
+	  --arrivals $(VIEW_ARCS_DIR) --sdc $(ANALYSIS_BAD)/func_view_derate.sdc $(VIEW_ARCS_CORNERS), \
+	  "MISS" "VIEW ARCS FAIL: the early derate 0.95")
 
 # ----------------------------------------------------------------------------
 # Size, threshold mix and floorplan
