@@ -643,9 +643,18 @@ Read data from u_bank0 hold, FF   +64.7     +70.7     +52.6
 ================================ ========= ========= =========
 
 The wake path is read 30 ps too pessimistically, because its clock gate sits
-at the root of the tree. The output arcs hold one table for both analyses, so
-hold from the bank's outputs is read up to 38 ps too well, and is judged by
-flat timing.
+at the root of the tree.
+
+Each output arc holds one clock-to-output table, taken from the late
+analysis. The kit's Liberty gives every input pin a capacitance range whose
+low end the early analysis takes, so inside the bank the earliest arrival at
+an output lies up to 8.1% below the table at SS (7.4% at TT, 6.9% at FF;
+``make view-arcs``, run record views_2), and the views read hold from the
+bank outputs up to 38 ps too well. The top's constraints therefore derate the
+bank views' cell delays early by 0.86 in place of 0.95 in every mode (at most
+0.95 x 0.919 = 0.873 at SS). On the layout of top_route_6 the views then read
+hold from every output group 2.5 to 19 ps worse than flat timing, and setup
+unchanged.
 
 Routed repair
 -------------
@@ -663,11 +672,8 @@ read for the slow and the fast corner. The repairs are made in this order:
    stronger one, and then a buffer halfway between its driver and itself.
 3. Hold is repaired in the functional mode with a margin of 3 ps, and hold and
    removal in shift with a margin of 15 ps, each keeping 10 ps of setup on
-   the paths through the new buffers. In the functional pass the early delay
-   of the bank views' output arcs is derated to 0.85 in place of 0.95,
-   because the views read hold from the bank outputs 35 ps too well against
-   flat timing at SS (read data of every bank in top_route_6), on arcs of
-   about 450 ps.
+   the paths through the new buffers. The bank views' output arcs carry the
+   early derate of the constraints (0.86), as in every other stage.
 
 New and resized cells are legalized with every other cell locked, the nets on
 them lose their wires, and global and detailed routing run incrementally, so
