@@ -50,7 +50,7 @@ Item                           Value                                   Run
 Bank die                       121.824 x 61.560 um                     release_1
 Top die                        542.592 x 185.760 um                    top_route_5
 Top core                       (0.864, 1.080) to (541.728, 184.680) um top_route_5
-Instances, with taps           300,469                                 top_route_5
+Instances, with taps           301,547                                 release_2  
 ============================== ======================================= ============
 
 The regions of the core are listed below, on the outline of top_route_5.
@@ -282,11 +282,11 @@ measured drops are listed below.
 ========================= ======= ========= ================ ================ ============
 Analysis                  Level   Share     VDD              VSS              Run
 ========================= ======= ========= ================ ================ ============
-Sign-off, full load       top     1.9%      1.483% (est.)    1.244% (est.)    top_route_6
-Sign-off, full load       bank    0.5%      0.448% (est.)    0.416% (est.)    release_1
-Own, 1.25 x full load     top     2.375%    0.904% (est.)    0.821% (est.)    top_route_6
-Own, 1.25 x full load     bank    0.625%    0.562% (est.)    0.523% (est.)    top_route_6
-Own, 1.25 x full load     block   3%        1.466% (est.)    1.344% (est.)    top_route_6
+Sign-off, full load       top     1.9%      1.483% (est.)    1.244% (est.)    release_2
+Sign-off, full load       bank    0.5%      0.448% (est.)    0.416% (est.)    release_2
+Own, 1.25 x full load     top     2.375%    0.904% (est.)    0.813% (est.)    release_2
+Own, 1.25 x full load     bank    0.625%    0.562% (est.)    0.523% (est.)    release_2
+Own, 1.25 x full load     block   3%        1.466% (est.)    1.336% (est.)    release_2
 ========================= ======= ========= ================ ================ ============
 
 Both analyses draw the SRAM current from its typical model and differ in the
@@ -304,11 +304,11 @@ apart. The figures are listed below.
 =================================== ================== ======== ============
 Figure                              Value              Limit    Run
 =================================== ================== ======== ============
-Full load (test=workload), cells    73.44 mW                    top_route_6
-One third (test=third), of full     34.06%             45%      top_route_6
-Idle (test=idle), of full           5.11%              15%      top_route_6
+Full load (test=workload), cells    73.56 mW                    release_2
+One third (test=third), of full     34.13%             45%      release_2
+Idle (test=idle), of full           5.11%              15%      release_2
 SRAM macros, 16 at 2 mW each        32 mW (est.)                design
-Sign-off's power at the workload    183.8 mW (est.)             top_route_6
+Sign-off's power at the workload    183.9 mW (est.)             release_2
 =================================== ================== ======== ============
 
 Sign-off's figure counts each SRAM at its Liberty power, which the bank's run
@@ -359,20 +359,21 @@ bank-clocks``) gives the latency of the port registers apart.
 =============================================== ============== ============
 Figure (SS)                                     Value          Run
 =============================================== ============== ============
-Top, mean insertion delay at the registers      681 ps         top_route_6
-Top, skew over all registers                    141 ps         top_route_6
-Top, skew of the port registers, clk / aclk     21 / 6 ps      top_route_6
-Top, clock slew, worst                          33.4 ps        top_route_6
-Top, bank tree from the port to each bank pin   about 330 ps   top_route_2
-Bank, mean insertion delay                      323 ps         release_1
-Bank, skew over all registers                   43 ps          release_1
-Bank, skew of the port registers                31 ps          release_1
-Bank, clock slew, worst                         29.1 ps        release_1
+Top, mean insertion delay at the registers      682 ps         release_2
+Top, skew over all registers                    165 ps         release_2
+Top, skew of the port registers, clk / aclk     23 / 6 ps      release_2
+Top, clock slew, worst (TT)                     41.9 ps        release_2
+Top, bank tree from the port to each bank pin   289 to 305 ps  release_2
+Bank, mean insertion delay                      323 ps         release_2
+Bank, skew over all registers                   43 ps          release_2
+Bank, skew of the port registers                31 ps          release_2
+Bank, clock slew, worst (TT)                    29.1 ps        release_2
 =============================================== ============== ============
 
 The skew of the top's port registers is sign-off's, in the functional mode.
-In shift, which counts every register, it is 121 ps, set by the one register
-``u_reset.bank_reset_n[0]``, whose clock arrives 87 ps after the mean.
+In shift, which counts every register, it is 145 ps (limit 500 ps), set by
+the one register ``u_reset.bank_reset_n[0]``, whose clock arrives 145 ps
+after the mean; that register also sets the skew over all registers.
 
 Latency in the views
 --------------------
@@ -572,10 +573,13 @@ are listed below.
      - 62
      - specification, section 11.1
 
-The lengths of the top's own chains are those of the specification, and no
-run record gives them for a routed top. A shift through all 36 chains of the
-final netlists, with four-state reset and both BIST runs, passed on the flat
-netlist of top_route_5 (``make netsim``).
+The lengths of the top's own chains are those of the specification; the
+flow's log of release_2 gives each chain's length as stitched (chain 35, on
+aclk, 62 flops). A shift through all 36 chains of the final netlists (725
+shift cycles at 10 ns), with four-state reset and both BIST runs, passed on
+the flat netlists of release_2 (``make netsim``). The BIST log of the
+hand-off gives 261 test cycles a run and the signature 13f092183e124c34 with
+good SRAMs, and 1bf092183e124c34 with one stuck cell in every SRAM.
 
 Memory BIST
 -----------
@@ -747,9 +751,9 @@ listed below.
 ========================================= ====================== ==============
 Path                                      Views against flat     Run
 ========================================= ====================== ==============
-Bank inputs, setup and hold               within 3.2 ps          top_route_5
-Root clock-gate wake, setup               29 ps pessimistic      top_route_5
-Hold from the bank outputs                up to 38 ps optimistic top_route_5
+Bank inputs, setup and hold               within 2.6 ps          release_2
+Root clock-gate wake, setup and hold      30 ps pessimistic      release_2
+Hold from the bank outputs                5 to 20 ps pessimistic release_2
 ========================================= ====================== ==============
 
 Each output arc holds one clock-to-output table, which
@@ -767,16 +771,17 @@ Level          SS           TT           FF           Early derate on its views
 ``vrf_top``    0.923        0.926        0.929        0.87 or less, by the chip
 =============  ===========  ===========  ===========  =============================
 
-The figures are the smallest ratio of the level's outputs (top_route_6's
-layout). A view is not optimistic where its early derate E is at most 0.95
-times the ratio: 0.873 for the bank at SS and 0.877 for the top. The top's
+The figures are the smallest ratio of the level's outputs on top_route_6's
+layout (the top's on release_2: 0.925, 0.928 and 0.931). A view is not
+optimistic where its early derate E is at most 0.95 times the ratio: 0.873
+for the bank at SS and 0.879 for the top of release_2. The top's
 constraints therefore derate the bank views' cell delays early by 0.86 in
 every mode, and the chip must time ``vrf_top``'s views with an early cell
 derate of 0.87 or less on the ``vrf_top`` cell, for example
 ``set_timing_derate -early 0.87 -cell_delay [get_lib_cells */vrf_top]``.
-With the derate the bank views read hold from every bank output 2.5 to 19 ps
-worse than flat timing, and setup at the bank inputs within 2.6 ps of it
-(run record views_2).
+With the derate the bank views read hold from every bank output group 4.9
+to 19.8 ps worse than flat timing in release_2 (2.5 to 19 ps on the layout
+of top_route_6, run record views_2).
 
 Status
 ======
@@ -784,11 +789,11 @@ Status
 Results
 -------
 
-The top of top_route_6 was routed on the bank rebuilt from an empty build,
-whose layout equals release_1's and was signed off in bank_signoff_4. The
-verdicts and the timing of both
-levels are listed below. Setup and hold are the worst slack in ps at SS, TT
-and FF.
+Release 1.0 is commit 05e6446. One ``make signoff`` from a fresh clone of it,
+with an empty build folder, gave SIGNOFF PASS at both levels, and every own
+check passed (run record release_2, 2 h 52 min). The verdicts and the timing
+of both levels are listed below. Setup and hold are the worst slack in ps at
+SS, TT and FF; TNS is 0 everywhere.
 
 .. list-table::
    :header-rows: 1
@@ -797,61 +802,56 @@ and FF.
    * - Item
      - vrf_top
      - vrf_bank
-     - Runs
+     - Run
    * - Verdict
+     - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 29 checks passed
-     - SIGNOFF PASS, 29 checks passed
-     - top_route_6, bank_signoff_4
+     - release_2
    * - Setup, func and bist
-     - +20.0 / +213.0 / +311.8
+     - +11.7 / +200.7 / +302.3
      - +21.6 / +122.1 / +175.2
-     - top_route_6, bank_signoff_4
+     - release_2
    * - Setup, shift
-     - +1,078.5 / +1,088.2 / +1,094.7
+     - +1,079.5 / +1,088.9 / +1,094.9
      - +4,688 / +4,781 / +4,831
-     - top_route_6, bank_signoff_4
+     - release_2
    * - Hold, every mode
-     - +12.9 / +14.9 / +4.7
+     - +9.2 / +14.9 / +4.9
      - +32.6 / +21.6 / +7.5
-     - top_route_6, bank_signoff_4
+     - release_2
    * - Removal, shift
-     - +82.5 / +35.1 / +8.3
+     - +77.1 / +32.7 / +6.5
      - n.a.
-     - top_route_6
+     - release_2
    * - Flat timing of the block
-     - Hold -10.4 at SS in func and bist (five BIST signature bits), setup
-       +21.7; top_route_6b: hold +12.8 at SS, +4.6 at FF in the four sessions
-       run
-     - Every other bank boundary met
-     - top_route_6, top_route_6b
+     - Every mode met at SS and FF: setup +11.7, hold +9.2 at SS and +4.9
+       at FF, shift hold +3.7 at FF
+     - Every bank boundary met
+     - release_2
    * - DRC markers judged, LVS, router
      - 0, pass, 0
      - 0, pass, 0
-     - top_route_6, bank_signoff_4
+     - release_2
    * - DRC markers of stock rules, not judged
-     - 441,404 in 17 rules
+     - 441,297
      - 12,302
-     - top_route_6, bank_signoff_4
+     - release_2
    * - Pins over the 320 ps slew limit
-     - none (worst 279.9 ps at SS)
-     - none
-     - top_route_6, bank_signoff_4
+     - none (worst 293.0 ps at SS)
+     - none (worst 307.1 ps at SS)
+     - release_2
    * - SLVT share (limit 28%)
-     - 12.88%, block 5.94%
+     - 13.63%, block 5.98%
      - 5.55%
-     - top_route_6
+     - release_2
 
-The kit has no antenna rules, so antenna is not checked at either level. The
-runs of both levels and their own checks ran from the working checkout, and no
-clean ``make signoff`` has run since release_1.
+The kit has no antenna rules, so antenna is not checked at either level.
 
 Open items
 ----------
 
-The items that integration must know about are listed below. In top_route_6 the top reached SIGNOFF PASS
-in a whole run, which closed the setup, removal and slew misses of
-top_route_5, and the bank reached it again on a rebuilt layout
-(bank_signoff_4). The first item is the one row of ``signoff/pending``.
+``signoff/pending`` is empty. The items that integration must know about are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -860,20 +860,16 @@ top_route_5, and the bank reached it again on a rebuilt layout
    * - Item
      - Cause and state
      - Remedy
-   * - Flat hold at SS from the bank outputs
-     - Read too well by the bank views (section 8.3), 35 ps on every bank's
-       read data. Flat timing of top_route_6 gave -10.4 ps on five BIST
-       signature bits fed from ``u_bank0``
-     - The routed repair derates the views' output arcs for its hold pass.
-       On the same layout (top_route_6b) flat hold rose to +12.8 ps; not yet
-       in a whole run
    * - SRAM model
      - Typical corner only, no layout, power taken at 2 mW or at its Liberty
        value
      - A characterized macro
-   * - Top views and abstract
-     - The views of runs up to top_route_6 carry no derate, and their LEF
-       obstructs the keep-out on every layer
-     - Fixed in the flow (``view_tables.py`` reads the top's derates,
-       ``lef_keepout.py`` cuts the keep-out out of the LEF); in effect from
-       the next full run
+   * - Early analysis on the top's views
+     - The views hold one clock-to-output table from the late analysis; the
+       earliest arrival at an output lies down to 0.925 of it at SS
+       (section 8.3)
+     - Time the views with an early cell derate of 0.87 or less on
+       ``vrf_top``
+   * - Mutant 18 of the top
+     - ``signoff`` lists it as its one survivor (29 of 30 caught, limit 85%)
+     - Proved unreachable by induction (``make formal-restore``)

@@ -844,8 +844,8 @@ repair buffers on the spine.
 
 The routed levels are larger, mostly by the scan port buffers, the clock
 trees and about 2,100 hold buffers in each bank, most of them on the scan
-chain hops. The planned sizes are corrected to the routed counts listed below
-(``make final-checks``), without fill cells. SLVT shares count logic cells.
+chain hops. The planned sizes are corrected to the routed counts of top_signoff_1
+listed below (``make final-checks``), without fill cells. SLVT shares count logic cells.
 
 ============  ==================  ==================  ====================
 Level         Routed, with taps   Logic cells         SLVT share
@@ -856,7 +856,10 @@ Block         280,644             269,371             6.12%
 ============  ==================  ==================  ====================
 
 The block count is 11.3% above the planned size of the first placement and
-26.4% above the estimate of 222,000.
+26.4% above the estimate of 222,000. The released layout (release_2) has
+35,249 instances with taps in a bank (34,345 logic cells, SLVT 5.55%),
+19,555 in the top (15,514, SLVT 13.63%) and 301,547 in the block (290,274,
+SLVT 5.98%), 7.4% above the routed planned size.
 
 RTL freeze
 ==========

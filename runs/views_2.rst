@@ -64,16 +64,16 @@ summary.txt``). The ratio is the earliest arrival without derates over the
 table, and E is the largest early derate on the views that is not optimistic
 (0.95 x the smallest ratio).
 
-==========  =====  =======  ==============  ===================  ========
-Level       Corner  Tables  Smallest ratio  Output               E
-==========  =====  =======  ==============  ===================  ========
-vrf_bank    SS      778     0.919           bk_rd_data[42] rise  0.873
-vrf_bank    TT      778     0.926           bk_rd_data[382] rise 0.879
-vrf_bank    FF      778     0.931           bk_rd_data[42] rise  0.884
-vrf_top     SS      930     0.923           scan_out[3] rise     0.877
-vrf_top     TT      930     0.926           scan_out[3] rise     0.880
-vrf_top     FF      930     0.929           scan_out[3] rise     0.883
-==========  =====  =======  ==============  ===================  ========
+========  ======  ======  ==============  ====================  =====
+Level     Corner  Tables  Smallest ratio  Output                E
+========  ======  ======  ==============  ====================  =====
+vrf_bank  SS      778     0.919           bk_rd_data[42] rise   0.873
+vrf_bank  TT      778     0.926           bk_rd_data[382] rise  0.879
+vrf_bank  FF      778     0.931           bk_rd_data[42] rise   0.884
+vrf_top   SS      930     0.923           scan_out[3] rise      0.877
+vrf_top   TT      930     0.926           scan_out[3] rise      0.880
+vrf_top   FF      930     0.929           scan_out[3] rise      0.883
+========  ======  ======  ==============  ====================  =====
 
 The medians are 0.929 to 0.938 (bank) and 0.947 to 0.956 (top). In the top's
 session the bank views keep the part of their derate above the top's own

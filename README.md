@@ -16,43 +16,41 @@ in flip-flops and every version in two `fakeregfile_64x64` SRAM macros.
 
 ![Routed top level](runs/vrf_top_routed.png)
 
-Both levels reach **SIGNOFF PASS** in whole `signoff` runs of this session's
-build: the bank on the layout that release_1 gave and that an empty build
-reproduced (bank_signoff_4), and the top in top_route_6 (flow of commit
-863740e, with the routed repair stage). One own check is still open: flat
-timing finds a hold miss of 10.4 ps at SS from bank 0's read data into the
-BIST signature, which the bank views read too well. The routed repair now
-covers it, and its rerun on the same layout (top_route_6b, at the commit that
-adds the derate) passes the flat sessions that were run (see "Open"). The runs
-came from the working checkout, so the design is **not yet signed off**: that
-needs one clean `make signoff` with every own script passing, which is the
-release run. The RTL is frozen at commit a667ded.
+**Release 1.0 is commit 05e6446** (tag `v1.0`). One `make signoff` from a
+fresh clone of that commit, with an empty `build/`, gave **SIGNOFF PASS** at
+`vrf_bank` and at `vrf_top`, and every one of its 12 steps passed: both
+flows, both sign-off runs, the clock reports, scan, four-state reset and
+BIST simulation of the final netlists, power of the three loads, IR drop,
+flat timing in every mode at SS and FF, the final size, threshold and
+floorplan checks, and the hand-off folder with its manifest. The run took
+2 h 52 min on this machine (run record release_2). The RTL is frozen at
+commit a667ded. Later commits change documents and add analysis targets only;
+the figures below are those of release_2.
 
 ## Targets and results
 
-Bank figures are from bank_signoff_4, top and block figures from top_route_6
-and its own checks. Timing is `signoff`'s, with extracted parasitics, 5% OCV,
-30 ps setup and 8 ps hold uncertainty, at SS (0.63 V, 100 C), TT and FF. The
-SRAM has only a typical-corner model, so paths through it, its power and the
-IR drop are estimates.
+Figures are from release_2 (commit 05e6446). Timing is `signoff`'s, with
+extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty, at SS
+(0.63 V, 100 C), TT and FF. The SRAM has only a typical-corner model, so
+paths through it, its power and the IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench in every whole run |
-| Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF) | bank_signoff_4 |
-| Top timing, every mode and corner | slack >= 0 | setup +20.0 ps (func, bist SS), hold +4.7 ps (FF), removal +8.3 ps (shift, FF) | top_route_6 |
-| Flat timing across the hierarchy | slack >= 0 | top_route_6: setup +21.7 ps, hold -10.4 ps at SS on 5 BIST signature bits from bank 0; top_route_6b (repair with the bank-output derate): hold +12.8 ps SS, +4.6 ps FF, setup +20.2 ps, in four of six flat sessions | `make flat-timing` |
-| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.483% (VDD) | bank_signoff_4, top_route_6 |
-| IR drop at 1.25 x full load (own) | 3% | 1.466% VDD, 1.344% VSS | top_route_6, `make ir` |
-| Power, idle and one third | 15% and 45% | 5.11% and 34.06% of 73.44 mW of standard cells | top_route_6, `make power` |
-| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | bank_signoff_4, top_route_6 |
-| Clock slew; port skew | 60 ps; 55.6 ps | bank 29.1 ps, 30.8 ps; top 33.4 ps, 21.3 ps | bank_signoff_4, top_route_6 |
-| Slew, capacitance | 320 ps | bank met; top met, worst 279.9 ps | top_route_6 |
-| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | bank_signoff_4, top_route_6 |
-| SLVT share | at most 28% | bank 5.55%, top 12.88%, block 5.94% | `make final-checks` on top_route_6 |
-| Instances | routed plan 280,644 +-15% | 301,566 with taps (+7.5%) | `make final-checks` on top_route_6 |
-| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains) | top_route_6, `make netsim` |
-| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | every whole run |
+| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench, release_2 |
+| Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF), TNS 0 | release_2 |
+| Top timing, every mode and corner | slack >= 0 | setup +11.7 ps (func, bist SS), hold +4.9 ps (FF), removal +6.5 ps (shift, FF), TNS 0 | release_2 |
+| Flat timing across the hierarchy | slack >= 0 | setup +11.7 ps (SS), hold +9.2 ps (SS), +4.9 ps (FF), +3.7 ps (shift, FF) | release_2, `make flat-timing` |
+| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.483% (VDD) | release_2 |
+| IR drop at 1.25 x full load (own) | 3% | 1.466% VDD, 1.336% VSS | release_2, `make ir` |
+| Power, idle and one third | 15% and 45% | 5.11% and 34.13% of 73.56 mW of standard cells | release_2, `make power` |
+| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | release_2 |
+| Clock slew; port skew | 60 ps; 55.6 ps | bank 29.1 ps, 30.8 ps; top 41.9 ps, 23.0 ps | release_2 |
+| Slew, capacitance | 320 ps | met; worst bank 307.1 ps, top 293.0 ps | release_2 |
+| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | release_2 |
+| SLVT share | at most 28% | bank 5.55%, top 13.63%, block 5.98% | release_2, `make final-checks` |
+| Instances | routed plan 280,644 +-15% | 301,547 with taps (+7.4%) | release_2, `make final-checks` |
+| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains; BIST signature 13f092183e124c34) | release_2, `make netsim` |
+| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | release_2 |
 
 ## Status
 
@@ -60,43 +58,35 @@ Closed:
 
 - RTL of both levels, frozen at commit a667ded; reference model, vectors,
   Murphi models; testbench with coverage of 100% at both levels.
-- The bank: SIGNOFF PASS (bank_signoff_4, whole run, lock compared, outline
-  goal met).
-- The top: SIGNOFF PASS (top_route_6, whole run with `--record`, lock
-  compared, 29 checks). The setup miss at u_port.rf_ready came from hold
-  buffers that the repairs put on the shared start of the core inputs' fanout
-  without a setup guard, while every input path is derated over the whole
-  700 ps of insertion. Hold buffers now keep 80 ps of setup slack on the paths
-  through them. The spine slew is closed by repeaters spaced at 120 um, and
-  reset removal in shift by a 25 ps margin at global route.
-- A routed repair stage in the chain of `make` (`make top-eco`): extraction in
-  a session of its own, threshold swaps, sizing, buffers and hold repair, then
-  incremental global and detailed routing of the touched nets only. In
-  top_route_6 it swapped six drivers and routed nothing.
+- Release 1.0: both levels SIGNOFF PASS in one clean `make signoff`, with
+  every own check passing (release_2). The top's flow includes the routed
+  repair stage (`make top-eco`), which in release_2 swapped 10 cells to SLVT
+  and 6 slew drivers and routed no net again.
+- Bank views that are not optimistic: the views hold one clock-to-output
+  table from the late analysis, while the early analysis takes the low end
+  of the kit's pin capacitance ranges. The top's constraints derate the bank
+  views' cell delays early by 0.86 (at most 0.873 allowed at SS, `make
+  view-arcs`, run record views_2). In release_2 the views read hold from
+  every bank output group 4.9 to 19.8 ps worse than flat timing, and the bank
+  inputs within 2.6 ps of it.
 - Top mutant 18, an inverted bit of the restore lookup's default in the bank
   (`rtl/bank/vrf_tags.sv`, line 102), is proved unreachable by induction
   (`make formal-restore`, 78 s, run record mutant_18). `signoff` still lists it
   as its one survivor, because its own proof does not finish on the flat top.
-- Bank timing views that agree with flat timing at the inputs within 4 ps
-  (run record views_1); the top's hand-off views now carry the SDC's derates
-  and leave the sensor keep-out free in their LEF.
-- `make signoff` from a clean checkout to a verdict at both levels
-  (release_1), the own checks of what `signoff` does not measure, each seen to
-  fail on a bad input (`make selftest`), and CI (`.ci/run`, which calls
-  `make ci`).
+- The hand-off folder (`make handoff`, below) and the integration notes
+  (*Versioned Speculation Register File: Integration*).
+- The own checks of what `signoff` does not measure, each seen to fail on a
+  bad input (`make selftest`), and CI (`.ci/run`, which calls `make ci`).
 
-Open (each in `signoff/pending` with figure and cause):
+Open:
 
-- Flat timing: hold -10.4 ps at SS in func and bist in top_route_6, from bank
-  0's read data through one gate into five bits of u_bist.signature (TNS -39.7
-  ps). The bank views read hold from every bank's read data 35 ps too well, so
-  sign-off on the views passes it. The routed repair derates the views'
-  output arcs for its hold pass; on the same layout (top_route_6b) it added 12
-  hold buffers, routed 25 nets again, and flat hold rose to +12.8 ps at SS,
-  with slack, electrical and clocks passing in sign-off. Not yet in a whole
-  run.
-- No clean `make signoff` has run on this flow yet; it is the release run.
-- The SRAM has only a typical-corner model.
+- The SRAM has only a typical-corner model and no layout: its timing at SS
+  and FF, its power (2 mW a macro) and the IR drop that rests on it are
+  estimates.
+- The top's views carry the same one-table output arcs: the chip must time
+  them with an early cell derate of 0.87 or less on `vrf_top` (smallest
+  ratio 0.925 at SS in release_2, allowing 0.879).
+- `signoff/pending` is empty.
 
 ## Layout of the repository
 
@@ -129,11 +119,12 @@ where the flow installs it; none of its files are copied here.
 |---|---|
 | `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
 | `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
-| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks and last `make handoff` (4 h 24 min on 12 threads in release_1, before the hand-off step) |
+| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks and last `make handoff` (2 h 52 min in release_2) |
 | `make top-eco`, `make top-clocks-cts` | the top's routed repair stage; the clock report after the tree on the placement estimate |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
-| `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing and final floorplan checks |
+| `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing, final floorplan checks and the view arcs |
+| `make view-arcs` | times each level as its views are written and judges the bank views' early derate against the earliest output arrivals |
 | `make vectors`, `make vectors-check` | regenerates the vectors and golden signature, or checks the committed ones |
 | `make model` | runs the Murphi models (outside CI, about 4 minutes) |
 | `make formal-restore` | proves the restore lookup's default unreachable (outside CI, about 2 minutes) |
