@@ -726,11 +726,10 @@ derates of the level's SDC. The settings are listed below.
 
 ``view_tables.py`` adds the derates to every setup and hold value, counted on
 the latest register's clock latency, so a register with less is corrected
-slightly too much. It reads only derates written without objects, as the
-bank's SDC writes them. The top's SDC writes its derates per cell and net
-delay, so the top's views carry no derate on their setup and hold values
-(section 9.2). The views hold no shift or bist timing, which the constraints
-and sign-off cover.
+slightly too much. It reads the derates written without objects, for cell
+and net delays together (the bank's SDC) or apart (the top's), and leaves
+out those on named cells, such as the SRAM's and the bank views'. The views
+hold no shift or bist timing, which the constraints and sign-off cover.
 
 The SRAM's single typical view is used at every corner, so the SRAM paths
 inside a bank, its power and the IR drop are estimates. No boundary path of

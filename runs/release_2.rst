@@ -174,3 +174,7 @@ build wrote ``runs/signoff.csv``.
   fail on a bad input in earlier runs, and ``view-arcs-bad`` on the build of
   top_route_6.
 - Antenna is not judged: the kit has no antenna rules.
+- The release commit's ``signoff/pending`` still held the row of the flat
+  hold miss of top_route_6, a row of the project's own that ``signoff`` does
+  not judge. Flat timing passed in this run, and the row was removed after
+  it.
