@@ -33,16 +33,16 @@ vrf_top,bench_third_start_ns,101.7
 vrf_top,bench_workload_end_ns,2340.3
 vrf_top,bench_workload_start_ns,118.3
 vrf_top,bench_writes_per_cycle,3
-vrf_top,cell_area_um2,1830.91
+vrf_top,cell_area_um2,1835.72
 vrf_top,core_area_um2,99302.6
 vrf_top,die_area_um2,100792
 vrf_top,excepted_endpoints,30
 vrf_top,exceptions,14
-vrf_top,hold_slack_ns,0.004679
+vrf_top,hold_slack_ns,0.004915
 vrf_top,max_delays_ns,1.111
 vrf_top,period_ns,1.111
-vrf_top,power_mw,183.769
-vrf_top,setup_slack_ns,0.020024
+vrf_top,power_mw,183.906
+vrf_top,setup_slack_ns,0.011655
 vrf_top,synth_cells,6252
 vrf_top,timed_endpoints,13934
-vrf_top,wire_length_um,834214
+vrf_top,wire_length_um,834705

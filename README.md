@@ -29,7 +29,9 @@ the figures below are those of release_2.
 
 ## Targets and results
 
-Figures are from release_2 (commit 05e6446). Timing is `signoff`'s, with
+Figures are from release_2 (commit 05e6446); `runs/signoff.csv` holds the
+main figures of both levels, written by `signoff run --record` on release_2's
+build after the run (SIGNOFF PASS again at both levels). Timing is `signoff`'s, with
 extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty, at SS
 (0.63 V, 100 C), TT and FF. The SRAM has only a typical-corner model, so
 paths through it, its power and the IR drop are estimates.
