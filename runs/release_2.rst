@@ -160,9 +160,9 @@ gave the smallest ratio of earliest arrival to view table 0.919 / 0.926 /
 0.931 at the bank (SS / TT / FF; the bank's derate of 0.86 passes against
 0.873) and 0.925 / 0.928 / 0.931 at the top, whose views the chip derates
 early by 0.87 or less. ``signoff run --record`` of both levels on the same
-build wrote ``runs/signoff.csv`` (SIGNOFF PASS again at both levels; the
-bank's figures unchanged, the top's within 2% of top_route_6's but setup,
-+11.7 in place of +20.0 ps, which the record check counts in 2% of the period).
+build wrote ``runs/signoff.csv`` (SIGNOFF PASS again at both levels). The
+bank's figures are unchanged; the top's moved within the record check's
+bounds (setup +20.0 to +11.7 ps, inside 2% of the period).
 
 5. Not run, and open
 ====================
