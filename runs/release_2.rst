@@ -172,9 +172,10 @@ bounds (setup +20.0 to +11.7 ps, inside 2% of the period).
 - ``signoff`` lists top mutant 18 as its one survivor (29 of 30, 96.7%,
   limit 85%); the line is proved unreachable by induction (run record
   mutant_18).
-- ``make selftest`` was not run on this build; each own check was seen to
-  fail on a bad input in earlier runs, and ``view-arcs-bad`` on the build of
-  top_route_6.
+- ``make selftest`` ran after the run, in the release clone on its build
+  (437 s): every own check failed on its bad input as it must. The
+  release commit's list lacks ``view-arcs-bad``, which failed as it must on
+  the build of top_route_6 and passes its good input on this build.
 - Antenna is not judged: the kit has no antenna rules.
 - The release commit's ``signoff/pending`` still held the row of the flat
   hold miss of top_route_6, a row of the project's own that ``signoff`` does
