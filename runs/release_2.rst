@@ -174,8 +174,8 @@ bounds (setup +20.0 to +11.7 ps, inside 2% of the period).
   mutant_18).
 - ``make selftest`` ran after the run, in the release clone on its build
   (437 s): every own check failed on its bad input as it must. The
-  release commit's list lacks ``view-arcs-bad``, which failed as it must on
-  the build of top_route_6 and passes its good input on this build.
+  release commit's list lacks ``view-arcs-bad``, which was run apart on
+  this build from a later commit and failed as it must.
 - Antenna is not judged: the kit has no antenna rules.
 - The release commit's ``signoff/pending`` still held the row of the flat
   hold miss of top_route_6, a row of the project's own that ``signoff`` does
