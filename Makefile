@@ -16,6 +16,8 @@ include scripts/power.mk
 include scripts/analysis.mk
 include tests/formal/formal.mk
 include scripts/handoff.mk
+include scripts/handoff_views.mk
+include scripts/handoff_sdc.mk
 
 # ----------------------------------------------------------------------------
 # Top targets
@@ -71,17 +73,17 @@ signoff:
 	step top-handoff; \
 	wait $$bank; \
 	step signoff-top-run & \
-	for each in netsim netsim-saif power-ir flat-timing final-checks top-clocks handoff; do step $$each; done; \
+	for each in netsim netsim-saif power-ir flat-timing final-checks view-arcs handoff-sdc-check top-clocks handoff; do step $$each; done; \
 	wait; \
 	date -u "+SIGNOFF END %F %T UTC"; \
 	passed=$$(grep -c ': passed$$' $(SIGNOFF_LOG)); failed=$$(grep -c ': FAILED$$' $(SIGNOFF_LOG)); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 12
+	test $$failed -eq 0 && test $$passed -eq 14
 
 .PHONY: signoff signoff-build signoff-bank signoff-top signoff-bank-run signoff-top-run
 
 # Each own check on a bad input, where it must fail
-selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad
+selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad handoff-sdc-bad
 
 .PHONY: selftest
 

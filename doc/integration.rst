@@ -632,7 +632,7 @@ Views
 Hand-off set
 ------------
 
-``make`` builds both levels and copies their views into ``build/handoff/``,
+``make`` builds both levels and writes their views into ``build/handoff/``,
 one folder a level. Integration takes the top's folder. The top's netlist
 holds the banks as instances, so the bank's netlist and SPEF are needed as
 well where the block is simulated, compared by LVS or timed flat. The files
@@ -654,47 +654,53 @@ are listed below.
        whole outline on every layer
      - ``make top-abstract``
    * - ``vrf_top_slow.lib``, ``vrf_top_typical.lib``, ``vrf_top_fast.lib``
-     - Timing views at SS, TT and FF
-     - ``make top-abstract``
+     - Late timing views at SS, TT and FF, complete as a macro model
+       (section 8.4)
+     - ``make top-handoff-views``
+   * - ``vrf_top_slow_early.lib``, ``vrf_top_typical_early.lib``,
+       ``vrf_top_fast_early.lib``
+     - Early timing views of the same corners (section 8.4)
+     - ``make top-handoff-views``
    * - ``vrf_top.v``
      - Final netlist, with the eight banks as instances of ``vrf_bank``
      - ``make top-final``
    * - ``vrf_top.spef``
      - Extracted parasitics of the top's nets. The bank's are in its own SPEF
      - ``make top-final``
-   * - ``vrf_top_func.sdc``, ``vrf_top_shift.sdc``, ``vrf_top_bist.sdc``
-     - Constraints of each mode, copied from ``constraints/vrf_top``
-     - ``make top-handoff``
+   * - ``vrf_top_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``bist``) and corner
+       (``slow``, ``typical``, ``fast``), with every delay resolved
+       (section 8.5)
+     - ``make top-handoff-sdc``
 
 The bank's folder holds the same set for ``vrf_bank``. ``make top-handoff``
 does not refresh the bank's folder, which ``make bank-handoff`` writes. The
 reports that go with the views are made by the own checks, which read the
 hand-off folders. They are listed below.
 
-================================ ====================================== ==================
-Report                           Place                                  Made by
-================================ ====================================== ==================
-Power of the three loads         ``build/power/power.rpt``              ``make power-ir``
-IR drop of both levels           ``build/power/ir.rpt``                 ``make power-ir``
-BIST on the flat netlist         ``build/netsim/flat/bench/*.log``      ``make netsim``
-Clock latency and skew           ``build/vrf_top/reports/clocks.rpt``   ``make top-clocks``
-Flat timing                      ``build/analysis/handoff/flat/``       ``make flat-timing``
-================================ ====================================== ==================
-
-The constraints source the sign-off's helper ``/opt/signoff/sdc.tcl`` for the
-mean clock arrival (section 5.1), so they are read only where that helper is
-installed.
+================================ ============================================= ==========================
+Report                           Place                                         Made by
+================================ ============================================= ==========================
+Power of the three loads         ``build/power/power.rpt``                     ``make power-ir``
+IR drop of both levels           ``build/power/ir.rpt``                        ``make power-ir``
+BIST on the flat netlist         ``build/netsim/flat/bench/*.log``             ``make netsim``
+Clock latency and skew           ``build/vrf_top/reports/clocks.rpt``          ``make top-clocks``
+Flat timing                      ``build/analysis/handoff/flat/``              ``make flat-timing``
+Views against their arrivals     ``build/analysis/handoff/view_arcs/``         ``make view-arcs``
+Constraints against sign-off's   ``build/handoff_sdc/check/summary.txt``       ``make handoff-sdc-check``
+================================ ============================================= ==========================
 
 How the views are made
 ----------------------
 
 OpenSTA's ``write_timing_model`` gives each input one setup and one hold
 value, at the input transition of its session, and leaves out the SDC's
-derates. The views are therefore written in one session for each corner and
-input transition (``flow/common/abstract.tcl``, run by
+derates. The flow's views are therefore written in one session for each
+corner and input transition (``flow/common/abstract.tcl``, run by
 ``flow/common/views.sh``), and ``flow/common/view_tables.py`` joins the
 sessions of a corner into tables over the input transition and adds the
-derates of the level's SDC. The settings are listed below.
+derates of the level's SDC. The top's flow and sign-off read the bank's
+views in this form. The settings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -704,8 +710,7 @@ derates of the level's SDC. The settings are listed below.
      - Setting
    * - Corners
      - SS (0.63 V, 100 C) for slow, TT (0.70 V, 25 C) for typical and the
-       kit's FF corner for fast, whose voltage and temperature the
-       repository does not restate
+       kit's FF corner (0.77 V) for fast
    * - Layout and parasitics
      - Routed database and its extracted SPEF, propagated clocks, source
        latency 0
@@ -755,32 +760,122 @@ Root clock-gate wake, setup and hold      30 ps pessimistic      release_2
 Hold from the bank outputs                5 to 20 ps pessimistic release_2
 ========================================= ====================== ==============
 
-Each output arc holds one clock-to-output table, which
+Each output arc of the flow's views holds one clock-to-output table, which
 ``write_timing_model`` takes from the late analysis. The kit's Liberty gives
 each input pin a capacitance range, and the early analysis takes its low
-end, so inside a level the earliest arrival at an output lies below the
-table by more than the early derate allows for. ``make view-arcs`` times each
-level as its views are written, without derates, and divides the earliest
-arrival at every output by the table (run record views_2).
+end, so inside a bank the earliest arrival at an output lies down to 0.919
+of the table at SS (0.926 at TT, 0.931 at FF, run record views_2). The top's
+own sign-off reads one library per corner, so its constraints derate the
+bank views' cell delays early by 0.86 in every mode, which is at most 0.95
+times that ratio. With the derate the bank views read hold from every bank
+output group 4.9 to 19.8 ps worse than flat timing in release_2.
 
-=============  ===========  ===========  ===========  =============================
-Level          SS           TT           FF           Early derate on its views
-=============  ===========  ===========  ===========  =============================
-``vrf_bank``   0.919        0.926        0.931        0.86, set by the top's SDC
-``vrf_top``    0.923        0.926        0.929        0.87 or less, by the chip
-=============  ===========  ===========  ===========  =============================
+Hand-off views
+--------------
 
-The figures are the smallest ratio of the level's outputs on top_route_6's
-layout (the top's on release_2: 0.925, 0.928 and 0.931). A view is not
-optimistic where its early derate E is at most 0.95 times the ratio: 0.873
-for the bank at SS and 0.879 for the top of release_2. The top's
-constraints therefore derate the bank views' cell delays early by 0.86 in
-every mode, and the chip must time ``vrf_top``'s views with an early cell
-derate of 0.87 or less on the ``vrf_top`` cell, for example
-``set_timing_derate -early 0.87 -cell_delay [get_lib_cells */vrf_top]``.
-With the derate the bank views read hold from every bank output group 4.9
-to 19.8 ps worse than flat timing in release_2 (2.5 to 19 ps on the layout
-of top_route_6, run record views_2).
+The views in the hand-off folder are made from the flow's views by
+``flow/common/view_complete.py`` (``make bank-handoff-views``, ``make
+top-handoff-views``), so the layout, the top's flow and sign-off read exactly
+what they read before. Each level is first timed at each corner as its views
+are written (``scripts/view_arcs.tcl``, without derates, the bank views
+inside the top derated early by 0.86 / 0.95), which gives the earliest and
+latest arrival of each edge at every output at the SDC's load of 4 fF, and
+its final netlist's leakage is taken at that corner
+(``flow/common/view_leakage.tcl``). The changes to the flow's view are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Hand-off view
+   * - Area
+     - The footprint from the LEF: 7,499.485 um2 for ``vrf_bank`` and
+       100,791.890 um2 for ``vrf_top`` (the timer writes the cells' area)
+   * - Supplies
+     - ``voltage_map`` of VDD at the corner's voltage and of VSS at 0 V, and
+       ``pg_pin`` groups for VDD (``primary_power``) and VSS
+       (``primary_ground``) in place of the timer's supply pins
+   * - Signal pins
+     - ``related_power_pin`` VDD and ``related_ground_pin`` VSS on each
+   * - Leakage
+     - ``cell_leakage_power`` of the final netlist at the corner, the SRAM's
+       typical value included. It is marked as an estimate
+   * - Clock-to-output, late view
+     - The flow's table, raised to the latest arrival where the table lies
+       below it (the greater of the table scaled and shifted to the arrival
+       at 4 fF)
+   * - Clock-to-output, early view
+     - The flow's table, lowered to the earliest arrival (the lesser of the
+       table scaled and shifted to the arrival at 4 fF)
+   * - Setup and hold of the inputs
+     - The flow's values, in both views
+
+The chip reads the early view as its min library and the late view as its
+max library, for example ``read_liberty -min vrf_top_slow_early.lib`` and
+``read_liberty -max vrf_top_slow.lib``, and applies its ordinary derates.
+No derate of its own is needed on ``vrf_top``. The early view's library is
+named with an ``_early`` suffix and holds the same cell.
+
+``write_timing_model`` leaves the parasitics of a port net out of the
+output arc. The bank's outputs lie at its edge and none of its tables was
+raised, but 86 of the top's 930 tables at SS (``axi_rdata``, ``rd_data``,
+``rf_depth``, ``bist_pass``) were read up to 64.9 ps too early, up to 42.2
+ps at TT and 29.5 ps at FF. On ``axi_rdata[17]`` at SS the last buffer drives
+a 33.4 fF port net with 48.9 ps of wire delay. Those tables are raised in
+the late view.
+
+``make view-arcs`` times each level again and judges the hand-off views of
+both levels. At every output, the earliest arrival must be at or above the
+early table with an early derate of 0.95 applied, and the latest arrival at
+or below the late table, within 0.5 ps for the interpolation between the
+table's load points. It also judges the 0.86 derate of the top's
+constraints against the bank's arrivals. ``make view-arcs-bad`` shows it
+failing on the flow's single views, with the late view taken as the early
+one, and on a derate of 0.95 in the top's constraints.
+
+Constraints
+-----------
+
+The project's constraints (``constraints/``) count every port delay from the
+register nearest the mean clock arrival, which the sign-off's helper
+``/opt/signoff/sdc.tcl`` chooses in the timer (section 5.1). The hand-off
+constraints are written without that helper by ``scripts/handoff_sdc.tcl``
+(``make bank-handoff-sdc``, ``make top-handoff-sdc``). It times the final
+database of each level, mode and corner as sign-off does and writes the
+register it chose as a plain ``-reference_pin``. A reference pin keeps that
+register's own early and late clock paths and the common-path credit, which
+one number for the mean arrival would not. Sign-off times one corner a
+session and may choose another register at each corner, so one file is
+written for each mode and corner. The files read in a plain OpenSTA session
+with the hand-off folder and the kit's Liberty. The registers of release_2
+are listed below.
+
+=====  =====  ====================================  ====================================  ====================================
+Level  Clock  SS                                    TT                                    FF
+=====  =====  ====================================  ====================================  ====================================
+bank   clk    ``u_bist.signature[85]``              ``u_tags.slot_valid[15]``             ``u_visible.g_register[15].value[35]``
+top    clk    ``u_merge.g_lane[2].lane_data[42]``   ``u_merge.g_lane[4].lane_data[17]``   ``u_port.g_write_lane[2].data[16]``
+top    aclk   ``u_axi.axi_rdata[14]``               ``u_axi.write_addr[0]``               ``u_axi.write_addr[0]``
+=====  =====  ====================================  ====================================  ====================================
+
+The kit's ICG cell carries a ``when`` condition on its clock arc, so a gate
+held open with SE at 1 passes no rising edge in OpenSTA, and the registers
+behind the gates are left untimed in shift. The sign-off reads the kit's
+Liberty with that condition dropped, and so do the generator and the
+comparison below (``scripts/handoff_sdc_liberty.py``). A chip that times the
+block in shift with the kit's files as shipped will not see those registers,
+and in the bank the register nearest the mean then moves (mean 352 ps in
+place of 323 ps at SS).
+
+``make handoff-sdc-check`` times each level's final database in every mode
+at SS and FF twice, once with ``constraints/`` and the helper and once with
+the hand-off constraints in a session that refuses any file outside the
+hand-off folder. It requires the same slack at every port and the same worst
+setup and hold, within 0.5 ps. ``make handoff-sdc-bad`` shows it failing on
+a hand-off file that still sources the helper and on one with one delay
+changed.
 
 Status
 ======
@@ -863,12 +958,11 @@ listed below.
      - Typical corner only, no layout, power taken at 2 mW or at its Liberty
        value
      - A characterized macro
-   * - Early analysis on the top's views
-     - The views hold one clock-to-output table from the late analysis; the
-       earliest arrival at an output lies down to 0.925 of it at SS
-       (section 8.3)
-     - Time the views with an early cell derate of 0.87 or less on
-       ``vrf_top``
+   * - Release of the hand-off views and constraints
+     - The early and completed views and the resolved constraints were made
+       and checked on the build of release_2 (run record handoff_1). No
+       clean ``make signoff`` has run with them yet
+     - Release 1.0.1 from a clean run
    * - Mutant 18 of the top
      - ``signoff`` lists it as its one survivor (29 of 30 caught, limit 85%)
      - Proved unreachable by induction (``make formal-restore``)

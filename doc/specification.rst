@@ -656,6 +656,17 @@ bank views' cell delays early by 0.86 in place of 0.95 in every mode (at most
 hold from every output group 2.5 to 19 ps worse than flat timing, and setup
 unchanged.
 
+The views handed to chip integration are made from these by
+``flow/common/view_complete.py``, at both levels, and nothing in the flow
+reads them. Each gains the footprint as its area, ``pg_pin`` groups and the
+related supply pins, and the leakage of its final netlist. An early view of
+each corner holds clock-to-output tables lowered to the earliest arrival,
+and the late view's tables are raised to the latest arrival where the timer
+left a port net's wire delay out (86 of the top's 930 tables, none of the
+bank's, run record handoff_1). The chip reads the two as its min and max
+libraries with its ordinary derates. The top's own sign-off reads one
+library per corner and keeps the 0.86 derate above.
+
 Routed repair
 -------------
 

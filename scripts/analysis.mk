@@ -21,7 +21,7 @@ ifeq ($(ANALYSIS_SOURCE),handoff)
   ANALYSIS_BANK_SPEF := $(BUILD)/handoff/vrf_bank/vrf_bank.spef
   ANALYSIS_TOP_V     := $(BUILD)/handoff/vrf_top/vrf_top.v
   ANALYSIS_TOP_SPEF  := $(BUILD)/handoff/vrf_top/vrf_top.spef
-  ANALYSIS_VIEWS     := $(BUILD)/handoff/vrf_bank
+  ANALYSIS_VIEWS     := $(BUILD)/vrf_bank/abstract
   ANALYSIS_TREE      := 1
   ANALYSIS_BANK_DB   := $(BUILD)/vrf_bank/results/6_final.odb
   ANALYSIS_TOP_DB    := $(BUILD)/vrf_top/results/6_final.odb
@@ -113,10 +113,12 @@ flat-timing: $(FLAT_SESSIONS)
 # record views_2). The bank's views are judged against the early derate that
 # the top's constraints put on them; the top's ratios are reported for the
 # integration notes. Both SDCs set a load of 4 fF on every output.
-VIEW_ARCS_DIR     := $(ANALYSIS_OUT)/view_arcs
-VIEW_ARCS_CORNERS := slow typical fast
-VIEW_ARCS_LOAD    := 4
-ANALYSIS_TOP_VIEWS := $(if $(filter handoff,$(ANALYSIS_SOURCE)),$(BUILD)/handoff/vrf_top,$(BUILD)/vrf_top/abstract)
+VIEW_ARCS_DIR       := $(ANALYSIS_OUT)/view_arcs
+VIEW_ARCS_CORNERS   := slow typical fast
+VIEW_ARCS_LOAD      := 4
+VIEW_ARCS_TOLERANCE := 0.5
+VIEW_ARCS_BANK      := $(if $(filter handoff,$(ANALYSIS_SOURCE)),$(BUILD)/handoff/vrf_bank,$(BUILD)/vrf_bank/abstract)
+VIEW_ARCS_TOP       := $(if $(filter handoff,$(ANALYSIS_SOURCE)),$(BUILD)/handoff/vrf_top,$(BUILD)/vrf_top/abstract)
 
 $(VIEW_ARCS_DIR)/%.sdc: constraints/%/func.sdc
 	@mkdir -p $(VIEW_ARCS_DIR)
@@ -124,12 +126,12 @@ $(VIEW_ARCS_DIR)/%.sdc: constraints/%/func.sdc
 
 define view_arcs_session
 $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).tsv: $(VIEW_ARCS_DIR)/vrf_$(1).sdc scripts/view_arcs.tcl \
-    $(if $(filter bank,$(1)),$(ANALYSIS_BANK_V) $(ANALYSIS_BANK_SPEF),$(ANALYSIS_TOP_V) $(ANALYSIS_TOP_SPEF) $(ANALYSIS_VIEWS)/vrf_bank_$(2).lib)
+    $(if $(filter bank,$(1)),$(ANALYSIS_BANK_V) $(ANALYSIS_BANK_SPEF),$(ANALYSIS_TOP_V) $(ANALYSIS_TOP_SPEF) $(VIEW_ARCS_BANK)/vrf_bank_$(2).lib)
 	@echo "sta: clock-to-output arrivals of vrf_$(1), $(2)"
 	@ARCS_LIBS='$$(ANALYSIS_LIBS_$(2))' ARCS_DESIGN=vrf_$(1) ARCS_SDC=$(VIEW_ARCS_DIR)/vrf_$(1).sdc ARCS_OUT=$$@.tmp \
 	ARCS_V=$(if $(filter bank,$(1)),$(ANALYSIS_BANK_V),$(ANALYSIS_TOP_V)) \
 	ARCS_SPEF=$(if $(filter bank,$(1)),$(ANALYSIS_BANK_SPEF),$(ANALYSIS_TOP_SPEF)) \
-	ARCS_VIEWS=$(if $(filter top,$(1)),$(ANALYSIS_VIEWS)/vrf_bank_$(2).lib) \
+	ARCS_VIEWS=$(if $(filter top,$(1)),$(VIEW_ARCS_BANK)/vrf_bank_$(2).lib) \
 	  sta -no_splash -threads 1 -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log 2>&1 \
 	  || { tail -3 $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log; exit 1; }
 	@grep -q '^VIEW ARCS: ' $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log || { tail -3 $(VIEW_ARCS_DIR)/vrf_$(1)_$(2).log; exit 1; }
@@ -139,22 +141,40 @@ $(foreach level,bank top,$(foreach corner,$(VIEW_ARCS_CORNERS),$(eval $(call vie
 
 VIEW_ARCS_TSV := $(foreach level,bank top,$(foreach corner,$(VIEW_ARCS_CORNERS),$(VIEW_ARCS_DIR)/vrf_$(level)_$(corner).tsv))
 
-view-arcs: $(VIEW_ARCS_TSV)
-	set -o pipefail; { python3 scripts/view_arcs.py --level vrf_bank --load $(VIEW_ARCS_LOAD) --views $(ANALYSIS_VIEWS) \
-	    --arrivals $(VIEW_ARCS_DIR) --sdc constraints/vrf_top/func.sdc $(VIEW_ARCS_CORNERS) && echo && \
-	  python3 scripts/view_arcs.py --level vrf_top --load $(VIEW_ARCS_LOAD) --views $(ANALYSIS_TOP_VIEWS) \
-	    --arrivals $(VIEW_ARCS_DIR) $(VIEW_ARCS_CORNERS); } | tee $(VIEW_ARCS_DIR)/summary.txt
+# Early and late views of a level: $(1) level, $(2) views folder, $(3) suffix
+# of the early views. The tolerance covers the linear interpolation of the
+# late table between its load points around 4 fF.
+VIEW_ARCS_PAIR = python3 scripts/view_arcs.py --level $(1) --load $(VIEW_ARCS_LOAD) --views $(2) \
+  --arrivals $(VIEW_ARCS_DIR) --early $(3) --early-derate 0.95 --tolerance $(VIEW_ARCS_TOLERANCE) $(VIEW_ARCS_CORNERS)
 
-# The bank views' derate put back to the top's own 0.95 must fail.
+# Every judgement runs and is printed, and any failure fails the target.
+view-arcs: $(VIEW_ARCS_TSV)
+	set -o pipefail; status=0; { \
+	  python3 scripts/view_arcs.py --level vrf_bank --load $(VIEW_ARCS_LOAD) --views $(VIEW_ARCS_BANK) \
+	    --arrivals $(VIEW_ARCS_DIR) --sdc constraints/vrf_top/func.sdc $(VIEW_ARCS_CORNERS) || status=1; echo; \
+	  python3 scripts/view_arcs.py --level vrf_top --load $(VIEW_ARCS_LOAD) --views $(VIEW_ARCS_TOP) \
+	    --arrivals $(VIEW_ARCS_DIR) $(VIEW_ARCS_CORNERS) || status=1; echo; \
+	  $(call VIEW_ARCS_PAIR,vrf_bank,$(VIEW_ARCS_BANK),_early) || status=1; echo; \
+	  $(call VIEW_ARCS_PAIR,vrf_top,$(VIEW_ARCS_TOP),_early) || status=1; \
+	} | tee $(VIEW_ARCS_DIR)/summary.txt; test $$status -eq 0 && ! grep -q '^VIEW ARCS FAIL' $(VIEW_ARCS_DIR)/summary.txt
+
+# The bank views' derate put back to the top's own 0.95 must fail, and so
+# must the single late view of the bank taken as its early view.
 view-arcs-bad: $(VIEW_ARCS_TSV)
 	@mkdir -p $(ANALYSIS_BAD)
 	sed 's/^\(  set_timing_derate -early \)[0-9.]*\( -cell_delay \$$bank_views\)$$/\10.95\2/' \
 	  constraints/vrf_top/func.sdc > $(ANALYSIS_BAD)/func_view_derate.sdc
 	grep -q -- '-early 0.95 -cell_delay $$bank_views' $(ANALYSIS_BAD)/func_view_derate.sdc
 	$(call analysis_refusal,view_arcs_derate, \
-	  python3 scripts/view_arcs.py --level vrf_bank --load $(VIEW_ARCS_LOAD) --views $(ANALYSIS_VIEWS) \
+	  python3 scripts/view_arcs.py --level vrf_bank --load $(VIEW_ARCS_LOAD) --views $(VIEW_ARCS_BANK) \
 	  --arrivals $(VIEW_ARCS_DIR) --sdc $(ANALYSIS_BAD)/func_view_derate.sdc $(VIEW_ARCS_CORNERS), \
 	  "MISS" "VIEW ARCS FAIL: the early derate 0.95")
+	@rm -rf $(ANALYSIS_BAD)/single && mkdir -p $(ANALYSIS_BAD)/single
+	$(foreach corner,$(VIEW_ARCS_CORNERS),cp $(VIEW_ARCS_BANK)/vrf_bank_$(corner).lib $(ANALYSIS_BAD)/single/ && \
+	  cp $(VIEW_ARCS_BANK)/vrf_bank_$(corner).lib $(ANALYSIS_BAD)/single/vrf_bank_$(corner)_single.lib &&) true
+	$(call analysis_refusal,view_arcs_single, \
+	  $(call VIEW_ARCS_PAIR,vrf_bank,$(ANALYSIS_BAD)/single,_single), \
+	  "slow .* MISS" "typical .* MISS" "fast .* MISS" "VIEW ARCS FAIL: the views of vrf_bank miss")
 
 # ----------------------------------------------------------------------------
 # Size, threshold mix and floorplan

@@ -106,6 +106,49 @@ def derates(path):
     return own, view
 
 
+def pair(args):
+    """Early view against the earliest arrival, late view against the latest."""
+    print(f'Early and late views of {args.level} against its arrivals, at {args.load:g} fF')
+    print()
+    print(f'{"Corner":<9}{"Tables":>8}{"Early ratio":>13}  {"Worst output":<22}{"Late excess":>13}  '
+          f'{"Worst output":<22}Result')
+    misses = []
+    for corner in args.corners:
+        late = tables(f'{args.views}/{args.level}_{corner}.lib')
+        early = tables(f'{args.views}/{args.level}_{corner}{args.early}.lib')
+        times = arrivals(f'{args.arrivals}/{args.level}_{corner}.tsv')
+        if set(late) != set(early):
+            fail(f'{corner}: the early and late views have other clock-to-output tables')
+        ratios = []
+        excess = []
+        for (pin, edge), table in sorted(late.items()):
+            if pin not in times:
+                fail(f'{corner}: {pin} has a table in the view but no line of arrivals')
+            latest, earliest = times[pin][1 if edge == 'fall' else 0], times[pin][3 if edge == 'fall' else 2]
+            if '-' in (latest, earliest):
+                fail(f'{corner}: {pin} has a {edge} table in the view but no arrival')
+            ratios.append((float(earliest) / (args.early_derate * at(early[(pin, edge)], args.load)),
+                           f'{pin} {edge}'))
+            excess.append((float(latest) - at(table, args.load), f'{pin} {edge}'))
+        if not ratios:
+            fail(f'{corner}: no output to compare')
+        low, high = min(ratios), max(excess)
+        verdict = 'PASS' if low[0] >= 1.0 and high[0] <= args.tolerance else 'MISS'
+        if verdict == 'MISS':
+            misses.append(corner)
+        print(f'{corner:<9}{len(ratios):>8}{low[0]:>13.3f}  {low[1]:<22}{high[0]:>13.2f}  {high[1]:<22}{verdict}')
+        over = sum(1 for value, _ in excess if value > args.tolerance)
+        if over:
+            print(f'{"":<9}{over} late tables below the latest arrival by more than {args.tolerance:g} ps')
+    print()
+    print(f'Early ratio: earliest arrival over the early table x {args.early_derate:g}, at least 1. '
+          f'Late excess: latest arrival less the late table, ps, at most {args.tolerance:g}.')
+    if misses:
+        print(f'VIEW ARCS FAIL: the views of {args.level} miss their arrivals at {", ".join(misses)}')
+        sys.exit(1)
+    print(f'VIEW ARCS PASS: the early and late views of {args.level} bound their arrivals at every corner')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--level', required=True)
@@ -113,8 +156,14 @@ def main():
     parser.add_argument('--views', required=True)
     parser.add_argument('--arrivals', required=True)
     parser.add_argument('--sdc', default='')
+    parser.add_argument('--early', default='', help='suffix of the early views, e.g. _early')
+    parser.add_argument('--early-derate', type=float, default=0.95)
+    parser.add_argument('--tolerance', type=float, default=0.5)
     parser.add_argument('corners', nargs='+')
     args = parser.parse_args()
+    if args.early:
+        pair(args)
+        return
 
     own, view = derates(args.sdc) if args.sdc else (0.95, None)
     print(f'Clock-to-output tables of {args.level} against its earliest arrivals, at {args.load:g} fF')

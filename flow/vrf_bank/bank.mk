@@ -197,8 +197,8 @@ bank-handoff: bank-abstract
 	cp $(BANK_RESULTS)/6_final.v    $(BANK_HANDOFF)/vrf_bank.v
 	cp $(BANK_RESULTS)/6_final.spef $(BANK_HANDOFF)/vrf_bank.spef
 	cp $(BANK_BUILD)/abstract/vrf_bank.lef $(BANK_HANDOFF)/vrf_bank.lef
-	$(foreach corner,$(BANK_CORNERS),cp $(BANK_BUILD)/abstract/vrf_bank_$(corner).lib $(BANK_HANDOFF)/ &&) true
-	$(foreach mode,$(BANK_MODES),cp constraints/vrf_bank/$(mode).sdc $(BANK_HANDOFF)/vrf_bank_$(mode).sdc &&) true
+	$(MAKE) --no-print-directory -j6 bank-handoff-views
+	$(MAKE) --no-print-directory -j6 bank-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -209,8 +209,8 @@ top-handoff: top-abstract
 	cp $(TOP_RESULTS)/6_final.v    $(TOP_HANDOFF)/vrf_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/vrf_top.spef
 	cp $(TOP_BUILD)/abstract/vrf_top.lef $(TOP_HANDOFF)/vrf_top.lef
-	$(foreach corner,$(TOP_CORNERS),cp $(TOP_BUILD)/abstract/vrf_top_$(corner).lib $(TOP_HANDOFF)/ &&) true
-	$(foreach mode,$(TOP_MODES),cp constraints/vrf_top/$(mode).sdc $(TOP_HANDOFF)/vrf_top_$(mode).sdc &&) true
+	$(MAKE) --no-print-directory -j6 top-handoff-views
+	$(MAKE) --no-print-directory -j6 top-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Placed timing by mode, picture
