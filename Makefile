@@ -73,7 +73,7 @@ signoff:
 	step top-handoff; \
 	wait $$bank; \
 	step signoff-top-run & \
-	for each in netsim netsim-saif power-ir flat-timing final-checks view-arcs handoff-sdc-check top-clocks handoff; do step $$each; done; \
+	for each in netsim netsim-saif power-ir flat-timing final-checks view-arcs "handoff-sdc-check -j6" top-clocks handoff; do step $$each; done; \
 	wait; \
 	date -u "+SIGNOFF END %F %T UTC"; \
 	passed=$$(grep -c ': passed$$' $(SIGNOFF_LOG)); failed=$$(grep -c ': FAILED$$' $(SIGNOFF_LOG)); \

@@ -24,8 +24,10 @@ BIST simulation of the final netlists, power of the three loads, IR drop,
 flat timing in every mode at SS and FF, the final size, threshold and
 floorplan checks, and the hand-off folder with its manifest. The run took
 2 h 52 min on this machine (run record release_2). The RTL is frozen at
-commit a667ded. Later commits change documents and add analysis targets only;
-the figures below are those of release_2.
+commit a667ded. Later commits change documents, add analysis targets, and
+write the hand-off views and constraints afresh without touching any input
+of the layout (run record handoff_1); the figures below are those of
+release_2, and main's hand-off steps have not yet run in a clean release.
 
 ## Targets and results
 
@@ -77,6 +79,16 @@ Closed:
   as its one survivor, because its own proof does not finish on the flat top.
 - The hand-off folder (`make handoff`, below) and the integration notes
   (*Versioned Speculation Register File: Integration*).
+- Hand-off views and constraints that chip integration reads as they stand
+  (integration notes, sections 8.4 and 8.5), made and checked on release_2's
+  build (run record handoff_1): late and early Liberty views of each level
+  and corner, with the footprint as area, `pg_pin` groups, related supply
+  pins and leakage; early clock-to-output tables fitted to the earliest
+  arrival, so the chip needs no derate of its own; late tables raised where
+  the timer leaves a port net's wire out (86 of the top's 930 at SS, by up
+  to 64.9 ps); and SDCs per mode and corner with the sign-off's reference
+  register written out, which time to the same slack as `constraints/` at
+  every port (`make handoff-sdc-check`).
 - The own checks of what `signoff` does not measure, each seen to fail on a
   bad input (`make selftest`), and CI (`.ci/run`, which calls `make ci`).
 
@@ -85,9 +97,11 @@ Open:
 - The SRAM has only a typical-corner model and no layout: its timing at SS
   and FF, its power (2 mW a macro) and the IR drop that rests on it are
   estimates.
-- The top's views carry the same one-table output arcs: the chip must time
-  them with an early cell derate of 0.87 or less on `vrf_top` (smallest
-  ratio 0.925 at SS in release_2, allowing 0.879).
+- Release 1.0.1: the hand-off steps above have not yet run in a clean
+  `make signoff` from a fresh clone. Their figures come from release_2's
+  build, on which every flow stage's input stamp still matched.
+- The top's flow stages hash the bank's LEF by its absolute path, so a
+  checkout in another folder rebuilds the top although nothing changed.
 - `signoff/pending` is empty.
 
 ## Layout of the repository
@@ -121,12 +135,13 @@ where the flow installs it; none of its files are copied here.
 |---|---|
 | `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
 | `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
-| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks and last `make handoff` (2 h 52 min in release_2) |
+| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (view arcs and the hand-off constraints among them, 14 steps) and last `make handoff` (2 h 52 min for the 12 steps of release_2) |
 | `make top-eco`, `make top-clocks-cts` | the top's routed repair stage; the clock report after the tree on the placement estimate |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing, final floorplan checks and the view arcs |
-| `make view-arcs` | times each level as its views are written and judges the bank views' early derate against the earliest output arrivals |
+| `make view-arcs` | times each level as its views are written and judges the hand-off's early and late views of both levels, and the bank views' early derate in the top's constraints, against the output arrivals |
+| `make handoff-sdc-check` | times both levels in every mode at SS and FF with `constraints/` and with the hand-off SDCs, and requires the same slack at every port |
 | `make vectors`, `make vectors-check` | regenerates the vectors and golden signature, or checks the committed ones |
 | `make model` | runs the Murphi models (outside CI, about 4 minutes) |
 | `make formal-restore` | proves the restore lookup's default unreachable (outside CI, about 2 minutes) |
@@ -144,10 +159,11 @@ the reports in `reports/`.
 |---|---|
 | `vrf_bank.gds`, `vrf_top.gds` | layout; the top's holds the bank's layout merged, and both place the SRAM (`fakeregfile_64x64`) by name only, because the kit has no layout for it |
 | `vrf_bank.lef`, `vrf_top.lef` | abstract of the level |
-| `*_slow.lib`, `*_typical.lib`, `*_fast.lib` | timing views at SS, TT and FF, tables over the input transition with the SDC's derates |
+| `*_slow.lib`, `*_typical.lib`, `*_fast.lib` | late timing views at SS, TT and FF, tables over the input transition with the SDC's derates, footprint area, supplies and leakage (the chip's max library) |
+| `*_slow_early.lib`, `*_typical_early.lib`, `*_fast_early.lib` | early timing views, clock-to-output tables fitted to the earliest arrival (the chip's min library) |
 | `vrf_bank.v`, `vrf_top.v` | final netlist |
 | `vrf_bank.spef`, `vrf_top.spef` | parasitics of the platform's one extraction corner (OpenRCX rules of the ASAP7 platform) |
-| `*_func.sdc`, `*_shift.sdc`, `*_bist.sdc` | constraints of each mode |
+| `*_MODE_CORNER.sdc` | constraints of each mode (`func`, `shift`, `bist`) and corner (`slow`, `typical`, `fast`), every delay resolved, generated by `scripts/handoff_sdc.tcl` |
 | `reports/power_workload.rpt`, `power_third.rpt`, `power_idle.rpt` | power of each load at TT by level and by group (clock tree, registers, combinational), the SRAM estimate apart, and the load's share of full load |
 | `reports/power.rpt` | the three loads with the idle and one-third ratios against their limits |
 | `reports/ir.rpt`, `reports/ir_top_drop.png` | static IR drop at 1.25 times full load by rail and level, each level's share of the limit, the worst node of each rail, and a drop map of the top |
