@@ -21,7 +21,12 @@ A clone of 0dff526 at the release clone's path, with ``build/`` holding a
 copy of release_2's build, ran the steps below at 6 sessions of one thread
 each. Every flow stage of both levels found its input stamp unchanged and
 kept its database (synthesis to abstract, the top's routed repair
-included), so the layout is release_2's.
+included), so the layout is release_2's. The hand-off copies the netlists
+again, so the activity runs, power and IR reran under ``make handoff``, and
+their reports (``power.rpt``, ``ir.rpt``, ``bist.log``) came out the same as
+release_2's, line for line (POWER PASS, IR PASS). The manifest lists 45
+files, 239.5 MB, commit 0dff526, clean. The two bad runs of this commit's
+checks also ran once beside the ``handoff`` step, with the same result.
 
 =========================  ========  ======  ====================================
 Step                       Result    Time    What it ran
@@ -30,10 +35,10 @@ bank-handoff               passed    84 s    bank views and constraints
 top-handoff                passed    48 s    top views and constraints
 view-arcs                  passed    126 s   both views of both levels judged
 handoff-sdc-check          passed    655 s   12 sessions compared, SS and FF
-handoff                    HOFF      HOFFT   reports and manifest
+handoff                    passed    2196 s  reports and manifest (45 files)
 view-arcs-bad              passed    1 s     single views and a 0.95 derate
 handoff-sdc-bad            passed    34 s    helper sourced, one delay changed
-handoff-bad                HB        HBT     empty LEF, missing BIST log
+handoff-bad                passed    11 s    empty LEF, missing BIST log
 =========================  ========  ======  ====================================
 
 2. Output arcs of the views
