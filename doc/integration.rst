@@ -883,10 +883,13 @@ Status
 Results
 -------
 
-Release 1.0 is commit 05e6446. One ``make signoff`` from a fresh clone of it,
-with an empty build folder, gave SIGNOFF PASS at both levels, and every own
-check passed (run record release_2, 2 h 52 min). The verdicts and the timing
-of both levels are listed below. Setup and hold are the worst slack in ps at
+Release 1.0.1 is commit 3459300. One ``make signoff`` from a fresh clone of
+it, with an empty build folder, gave SIGNOFF PASS at both levels, and every
+own check passed, the view arcs and the comparison of the hand-off
+constraints among them (run record release_3, 2 h 57 min). Its layout is
+that of release 1.0 (commit 05e6446, run record release_2) byte for byte, and
+every sign-off figure is the same, so the figures of release_2 below hold for
+both. The verdicts and the timing of both levels are listed below. Setup and hold are the worst slack in ps at
 SS, TT and FF; TNS is 0 everywhere.
 
 .. list-table::
@@ -958,11 +961,6 @@ listed below.
      - Typical corner only, no layout, power taken at 2 mW or at its Liberty
        value
      - A characterized macro
-   * - Release of the hand-off views and constraints
-     - The early and completed views and the resolved constraints were made
-       and checked on the build of release_2 (run record handoff_1). No
-       clean ``make signoff`` has run with them yet
-     - Release 1.0.1 from a clean run
    * - Mutant 18 of the top
      - ``signoff`` lists it as its one survivor (29 of 30 caught, limit 85%)
      - Proved unreachable by induction (``make formal-restore``)

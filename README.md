@@ -16,45 +16,46 @@ in flip-flops and every version in two `fakeregfile_64x64` SRAM macros.
 
 ![Routed top level](runs/vrf_top_routed.png)
 
-**Release 1.0 is commit 05e6446** (tag `v1.0`). One `make signoff` from a
-fresh clone of that commit, with an empty `build/`, gave **SIGNOFF PASS** at
-`vrf_bank` and at `vrf_top`, and every one of its 12 steps passed: both
-flows, both sign-off runs, the clock reports, scan, four-state reset and
-BIST simulation of the final netlists, power of the three loads, IR drop,
-flat timing in every mode at SS and FF, the final size, threshold and
-floorplan checks, and the hand-off folder with its manifest. The run took
-2 h 52 min on this machine (run record release_2). The RTL is frozen at
-commit a667ded. Later commits change documents, add analysis targets, and
-write the hand-off views and constraints afresh without touching any input
-of the layout (run record handoff_1); the figures below are those of
-release_2, and main's hand-off steps have not yet run in a clean release.
+**Release 1.0.1 is commit 3459300** (tag `v1.0.1`). One `make signoff`
+from a fresh clone of that commit, with an empty `build/`, gave **SIGNOFF
+PASS** at `vrf_bank` and at `vrf_top`, and every one of its 14 steps passed:
+both flows with the hand-off views and constraints, both sign-off runs, the
+clock reports, scan, four-state reset and BIST simulation of the final
+netlists, power of the three loads, IR drop, flat timing in every mode at SS
+and FF, the final size, threshold and floorplan checks, the view arcs of both
+levels' late and early views, the comparison of the hand-off SDCs with
+`constraints/`, and the hand-off folder with its manifest. The run took 2 h
+57 min on this machine (run record release_3). Its layout is release 1.0's
+(commit 05e6446, tag `v1.0`, run record release_2) byte for byte, and every
+sign-off figure is the same. The RTL is frozen at commit a667ded.
 
 ## Targets and results
 
-Figures are from release_2 (commit 05e6446); `runs/signoff.csv` holds the
+Figures are from release_3 (release 1.0.1, commit 3459300), which repeats
+release_2's (release 1.0) to the last digit; `runs/signoff.csv` holds the
 main figures of both levels, written by `signoff run --record` on release_2's
-build after the run (SIGNOFF PASS again at both levels). Timing is `signoff`'s, with
+build, and release_3's record check passed against it. Timing is `signoff`'s, with
 extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty, at SS
 (0.63 V, 100 C), TT and FF. The SRAM has only a typical-corner model, so
 paths through it, its power and the IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench, release_2 |
-| Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF), TNS 0 | release_2 |
-| Top timing, every mode and corner | slack >= 0 | setup +11.7 ps (func, bist SS), hold +4.9 ps (FF), removal +6.5 ps (shift, FF), TNS 0 | release_2 |
-| Flat timing across the hierarchy | slack >= 0 | setup +11.7 ps (SS), hold +9.2 ps (SS), +4.9 ps (FF), +3.7 ps (shift, FF) | release_2, `make flat-timing` |
-| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.483% (VDD) | release_2 |
-| IR drop at 1.25 x full load (own) | 3% | 1.466% VDD, 1.336% VSS | release_2, `make ir` |
-| Power, idle and one third | 15% and 45% | 5.11% and 34.13% of 73.56 mW of standard cells | release_2, `make power` |
-| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | release_2 |
-| Clock slew; port skew | 60 ps; 55.6 ps | bank 29.1 ps, 30.8 ps; top 41.9 ps, 23.0 ps | release_2 |
-| Slew, capacitance | 320 ps | met; worst bank 307.1 ps, top 293.0 ps | release_2 |
-| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | release_2 |
-| SLVT share | at most 28% | bank 5.55%, top 13.63%, block 5.98% | release_2, `make final-checks` |
-| Instances | routed plan 280,644 +-15% | 301,547 with taps (+7.4%) | release_2, `make final-checks` |
-| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains; BIST signature 13f092183e124c34) | release_2, `make netsim` |
-| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | release_2 |
+| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench, release_3 |
+| Bank timing, every mode and corner | slack >= 0 | setup +21.6 ps (func, bist SS), hold +7.5 ps (FF), TNS 0 | release_3 |
+| Top timing, every mode and corner | slack >= 0 | setup +11.7 ps (func, bist SS), hold +4.9 ps (FF), removal +6.5 ps (shift, FF), TNS 0 | release_3 |
+| Flat timing across the hierarchy | slack >= 0 | setup +11.7 ps (SS), hold +9.2 ps (SS), +4.9 ps (FF), +3.7 ps (shift, FF) | release_3, `make flat-timing` |
+| IR drop at full load | bank 0.5%, top 1.9% | bank 0.448%, top 1.483% (VDD) | release_3 |
+| IR drop at 1.25 x full load (own) | 3% | 1.466% VDD, 1.336% VSS | release_3, `make ir` |
+| Power, idle and one third | 15% and 45% | 5.11% and 34.13% of 73.56 mW of standard cells | release_3, `make power` |
+| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | release_3 |
+| Clock slew; port skew | 60 ps; 55.6 ps | bank 29.1 ps, 30.8 ps; top 41.9 ps, 23.0 ps | release_3 |
+| Slew, capacitance | 320 ps | met; worst bank 307.1 ps, top 293.0 ps | release_3 |
+| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | release_3 |
+| SLVT share | at most 28% | bank 5.55%, top 13.63%, block 5.98% | release_3, `make final-checks` |
+| Instances | routed plan 280,644 +-15% | 301,547 with taps (+7.4%) | release_3, `make final-checks` |
+| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains; BIST signature 13f092183e124c34) | release_3, `make netsim` |
+| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | release_3 |
 
 ## Status
 
@@ -62,8 +63,9 @@ Closed:
 
 - RTL of both levels, frozen at commit a667ded; reference model, vectors,
   Murphi models; testbench with coverage of 100% at both levels.
-- Release 1.0: both levels SIGNOFF PASS in one clean `make signoff`, with
-  every own check passing (release_2). The top's flow includes the routed
+- Release 1.0.1: both levels SIGNOFF PASS in one clean `make signoff`, with
+  every own check passing, the hand-off views and SDCs among them
+  (release_3); the same layout and figures as release 1.0 (release_2). The top's flow includes the routed
   repair stage (`make top-eco`), which in release_2 swapped 10 cells to SLVT
   and 6 slew drivers and routed no net again.
 - Bank views that are not optimistic: the views hold one clock-to-output
@@ -80,8 +82,8 @@ Closed:
 - The hand-off folder (`make handoff`, below) and the integration notes
   (*Versioned Speculation Register File: Integration*).
 - Hand-off views and constraints that chip integration reads as they stand
-  (integration notes, sections 8.4 and 8.5), made and checked on release_2's
-  build (run record handoff_1): late and early Liberty views of each level
+  (integration notes, sections 8.4 and 8.5), made and checked in release_3
+  (first on release_2's build, run record handoff_1): late and early Liberty views of each level
   and corner, with the footprint as area, `pg_pin` groups, related supply
   pins and leakage; early clock-to-output tables fitted to the earliest
   arrival, so the chip needs no derate of its own; late tables raised where
@@ -97,9 +99,6 @@ Open:
 - The SRAM has only a typical-corner model and no layout: its timing at SS
   and FF, its power (2 mW a macro) and the IR drop that rests on it are
   estimates.
-- Release 1.0.1: the hand-off steps above have not yet run in a clean
-  `make signoff` from a fresh clone. Their figures come from release_2's
-  build, on which every flow stage's input stamp still matched.
 - The top's flow stages hash the bank's LEF by its absolute path, so a
   checkout in another folder rebuilds the top although nothing changed.
 - `signoff/pending` is empty.
@@ -135,7 +134,7 @@ where the flow installs it; none of its files are copied here.
 |---|---|
 | `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
 | `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
-| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (view arcs and the hand-off constraints among them, 14 steps) and last `make handoff` (2 h 52 min for the 12 steps of release_2) |
+| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (view arcs and the hand-off constraints among them, 14 steps) and last `make handoff` (2 h 57 min for the 14 steps of release_3) |
 | `make top-eco`, `make top-clocks-cts` | the top's routed repair stage; the clock report after the tree on the placement estimate |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
