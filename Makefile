@@ -14,6 +14,7 @@ include flow/vrf_top/top.mk
 include tb/netlist.mk
 include scripts/power.mk
 include scripts/analysis.mk
+include scripts/hold.mk
 include tests/formal/formal.mk
 include scripts/handoff.mk
 include scripts/handoff_views.mk

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# hold.mk  Hold buffers by cause
+# ----------------------------------------------------------------------------
+#
+# make hold-count      both levels' final databases: each hold buffer put down
+#                      to the worst hold path that it serves, on the extracted
+#                      parasitics
+# make hold-diagnosis  the bank's clock-tree database with its hold buffers
+#                      taken out, on the flow's placement estimate: the hold
+#                      slack and skew that called each buffer
+#
+# scripts/hold_buffers.tcl writes the tables, one openroad session for each
+# corner, and scripts/hold_buffers.py joins them.
+
+HOLD            ?= $(BUILD)/hold
+HOLD_DIAG_STAGE ?= 4_cts
+HOLD_LIBS        = $(call ANALYSIS_LIBS,$(1),$(2))
+
+# level, database, output folder, remove (1/0), parasitics of the corner (or
+# empty), clock layer of the estimate (or empty), corner
+define hold_session
+	@mkdir -p $(3)
+	@HOLD_CORNER=$(7) HOLD_LIBS='$(call HOLD_LIBS,$(1),$(if $(filter slow,$(7)),SLOW,FAST))' \
+	HOLD_SDC=constraints/vrf_$(1)/func.sdc SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	HOLD_DB=$(2) HOLD_OUT=$(3) HOLD_REMOVE=$(4) HOLD_SPEF=$(5) HOLD_CLOCK_LAYER=$(6) \
+	  openroad -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(3)/$(7).log 2>&1 \
+	  || { echo "hold buffers: openroad failed on $(2) at $(7), see $(3)/$(7).log"; exit 1; }
+endef
+
+$(HOLD)/final/vrf_%/done: $(BUILD)/vrf_%/results/6_final.odb $(BUILD)/vrf_%/results/6_final.spef \
+    scripts/hold_buffers.tcl constraints/vrf_%/func.sdc
+	@rm -rf $(@D)
+	$(call hold_session,$*,$(BUILD)/vrf_$*/results/6_final.odb,$(@D),0,$(BUILD)/vrf_$*/results/6_final.spef,,slow)
+	$(call hold_session,$*,$(BUILD)/vrf_$*/results/6_final.odb,$(@D),0,$(BUILD)/vrf_$*/results/6_final.spef,,fast)
+	@touch $@
+
+$(HOLD)/$(HOLD_DIAG_STAGE)/vrf_bank/done: $(BUILD)/vrf_bank/results/$(HOLD_DIAG_STAGE).odb \
+    scripts/hold_buffers.tcl constraints/vrf_bank/func.sdc
+	@rm -rf $(@D)
+	$(call hold_session,bank,$<,$(@D),1,,M5,slow)
+	$(call hold_session,bank,$<,$(@D),1,,M5,fast)
+	@touch $@
+
+hold-count: $(HOLD)/final/vrf_bank/done $(HOLD)/final/vrf_top/done
+	set -o pipefail; status=0; { \
+	  python3 scripts/hold_buffers.py $(HOLD)/final/vrf_bank vrf_bank \
+	    --table $(HOLD)/final/vrf_bank.rst --list $(HOLD)/final/vrf_bank.tsv || status=1; echo; \
+	  python3 scripts/hold_buffers.py $(HOLD)/final/vrf_top vrf_top --partitions vrf_bank \
+	    --table $(HOLD)/final/vrf_top.rst --list $(HOLD)/final/vrf_top.tsv || status=1; \
+	} | tee $(HOLD)/final/summary.txt; test $$status -eq 0
+
+hold-diagnosis: $(HOLD)/$(HOLD_DIAG_STAGE)/vrf_bank/done
+	python3 scripts/hold_buffers.py $(HOLD)/$(HOLD_DIAG_STAGE)/vrf_bank vrf_bank \
+	  --table $(HOLD)/$(HOLD_DIAG_STAGE)/vrf_bank.rst --list $(HOLD)/$(HOLD_DIAG_STAGE)/vrf_bank.tsv \
+	  | tee $(HOLD)/$(HOLD_DIAG_STAGE)/summary.txt
+
+.PHONY: hold-count hold-diagnosis
