@@ -84,7 +84,8 @@ signoff:
 .PHONY: signoff signoff-build signoff-bank signoff-top signoff-bank-run signoff-top-run
 
 # Each own check on a bad input, where it must fail
-selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad handoff-sdc-bad
+selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad handoff-sdc-bad \
+  bank-scan-order-bad hold-count-bad hold-budget-bad
 
 .PHONY: selftest
 

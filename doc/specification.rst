@@ -383,9 +383,16 @@ buffers to about 334 ps of mean insertion at SS. The SRAM clock pins are taken
 off the tree before it is built, because the builder would put the macros on
 a tree of their own, and are then driven by a buffer at each SRAM fed from the
 nearest leaf. Buffers are added ahead of it until the SRAM clock lies within 20
-ps of the registers' mean. Clock wires are estimated on M5, and hold is
-repaired with a margin of 10 ps, which covers the 4 to 6 ps by which flat timing
-reads a bank's hold below its own.
+ps of the registers' mean. Clock wires are estimated on M5. Hold is
+repaired with a margin of 3 ps on every path, which covers the change from the
+placement estimate to extracted wires, and of 10 ps on the paths from the
+bank's inputs and to its outputs (``HOLD_BOUNDARY_MARGIN``), which covers the 4
+to 6 ps by which flat timing reads a bank's hold below its own. The boundary
+margin is applied by lowering every minimum port delay by the difference in a
+copy of the constraints that the repair reads; sign-off reads the constraints
+as they are. The scan hops inside the bank get no margin beyond the 3 ps, since
+a hop inside one gate's group has a clock-to-output of about 33 ps at FF
+against a hold time of about 5 ps and no skew beyond the tree's own.
 
 At the top, the eight bank clock pins are taken off the tree builder and driven
 by an H-tree of the project's own along the spine, about 330 ps from the root
@@ -568,8 +575,17 @@ register, one cycle apart, so each path has 1,111 ps less 30 ps of setup
 uncertainty, or 1,081 ps at SS. The spine is the known risk, so the top takes
 700 ps of every path and the bank keeps 381 ps for its port buffer, a short
 wire and its register. Delays count from the mean clock arrival at the bank's
-registers, and the minimum delay is 0 on every port. The split of each path is
-listed below.
+registers. The minimum delay is 40 ps on the broadcast inputs (``bc_*``,
+``rst_n``) and on ``scan_in``, and 0 on ``scan_en`` and every output. In
+release 1.0.1 the top delivered every bank input at least 44.8 ps after the
+bank's mean clock arrival at FF, and 145.9 ps at SS (run record hold_1, flat
+timing); with 0 ps, the input paths at SS, whose clock is derated over the
+whole latency at both ends, took about 1,400 hold buffers in each bank. The
+top's sign-off times the bank's inputs against the bank views, which carry the
+bank's own hold checks, so a top that delivers less is repaired at the top.
+``make hold-budget`` (part of ``make final-checks``) times the final netlists
+flat and fails if the top delivers any bank input earlier than the budget.
+The split of each path is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -732,9 +748,17 @@ Scan
 
 Scan chains hold flip-flops of one clock domain each and at most 700 of them.
 They are stitched after global placement, so ``scan_out`` is tied low in the
-RTL. The flip-flops of a domain are cut into one strip of equal count per
-chain, and each chain runs a serpentine through its strip from the end nearest
-its scan input. A buffer sits at every scan port. The scan flip-flop
+RTL. A hop between flip-flops behind two different clock gates joins two
+branches of different insertion and needs hold buffers, so the flip-flops of a
+domain are grouped by the clock gate ahead of them (or the ungated clock), the
+groups are taken in the order of their centres along the domain's longer side,
+each group in a serpentine from the corner nearest the flip-flop before it, and
+this sequence is cut into one piece of equal count per chain. A chain thus
+passes from one group to the next only once, and has at most as many such
+crossings as its groups less one; ``scripts/check_floorplan.py`` holds the
+placed design to that rule, and ``make bank-scan-order-bad`` shows it failing on
+chains stitched by location alone. Each chain runs from the end of its piece
+nearest its scan input. A buffer sits at every scan port. The scan flip-flop
 ``SDFHx1`` has only an inverted output, so each stage inverts the shifted data.
 The synchronizer stages stay off the chains. The chains are listed below.
 

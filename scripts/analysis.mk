@@ -37,6 +37,7 @@ else
 endif
 ANALYSIS_BANK_START := $(BUILD)/vrf_bank/results/2_floorplan.odb
 ANALYSIS_OUT        := $(ANALYSIS)/$(ANALYSIS_SOURCE)
+HOLD                ?= $(BUILD)/hold
 FLAT_DIR            := $(ANALYSIS_OUT)/flat
 
 # Library lists as the bank's flow has them, the SRAM model included
@@ -183,10 +184,17 @@ FINAL_CHECKS = openroad -python -no_splash -threads 1 -exit scripts/final_checks
   BANK_START=$(ANALYSIS_BANK_START) \
   BANK_TARGETS=flow/vrf_bank/targets.toml TOP_TARGETS=flow/vrf_top/targets.toml
 
-final-checks:
+# The hold buffers of both levels' final databases are counted by cause, and
+# the minimum input delay that the top delivers to the banks is held to the
+# bank's budget (hold.mk), in the same step.
+final-checks: $(HOLD)/final/vrf_bank/done $(HOLD)/final/vrf_top/done
 	@mkdir -p $(ANALYSIS_OUT)
-	set -o pipefail; $(FINAL_CHECKS) LIMITS=scripts/final_checks.toml SPEC=doc/specification.rst \
-	  BANK_DB=$(ANALYSIS_BANK_DB) TOP_DB=$(ANALYSIS_TOP_DB) | tee $(ANALYSIS_OUT)/final_checks.txt
+	set -o pipefail; status=0; \
+	$(FINAL_CHECKS) LIMITS=scripts/final_checks.toml SPEC=doc/specification.rst \
+	  BANK_DB=$(ANALYSIS_BANK_DB) TOP_DB=$(ANALYSIS_TOP_DB) | tee $(ANALYSIS_OUT)/final_checks.txt || status=1; \
+	$(MAKE) --no-print-directory hold-count || status=1; \
+	$(MAKE) --no-print-directory hold-budget || status=1; \
+	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Bad inputs

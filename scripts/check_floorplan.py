@@ -398,6 +398,29 @@ def scan_inputs(net):
         nets = following
     return found
 
+def clock_gate(inst, gates):
+    """The nearest clock gate ahead of a register's clock pin, or the port."""
+    iterm = inst.findITerm("CLK")
+    net = iterm.getNet() if iterm is not None else None
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return "port " + bterm.getName()
+        drivers = [item for item in net.getITerms() if item.isOutputSignal()]
+        if not drivers:
+            return None
+        source = drivers[0].getInst()
+        if matches(source.getMaster().getName(), gates):
+            return source.getName()
+        inputs = [item for item in source.getITerms() if item.isInputSignal()]
+        if len(inputs) != 1 or source.getMaster().isSequential():
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
 def check_scan(level, targets, report):
     scan = targets.get("scan")
     if scan is None:
@@ -430,31 +453,51 @@ def check_scan(level, targets, report):
         length = 0
         net = bterm.getNet()
         seen = set()
+        order = []
         while net is not None:
             following = [iterm for iterm in scan_inputs(net) if iterm.getInst().getName() not in seen]
             if len(following) != 1:
                 break
             inst = following[0].getInst()
             seen.add(inst.getName())
+            order.append(inst)
             length += 1
             outputs = [iterm for iterm in inst.getITerms()
                        if iterm.isOutputSignal() and iterm.getNet() is not None]
             net = outputs[0].getNet() if outputs else None
         if length:
-            chains.append((bterm.getName(), length))
+            chains.append((bterm.getName(), length, order))
             on_chain.update(seen)
 
     if not scan.get("stitched", False):
         print(f"----  {'scan chains':<28} not stitched yet (allowed by the targets): "
               f"{len(chains)} chains traced")
         return
-    longest = max((length for _, length in chains), default=0)
+    longest = max((length for _, length, _ in chains), default=0)
     report.result(len(chains) == scan["chains"], "scan chain count",
                   f"{len(chains)} chains, {scan['chains']} wanted")
     report.result(longest <= scan["max_length"], "scan chain length",
                   f"longest {longest}, limit {scan['max_length']}")
     report.result(len(on_chain) == len(flops), "every scan flop on a chain",
                   f"{len(on_chain)} of {len(flops)}")
+
+    # Order rule: a chain passes from one clock gate's registers to another's
+    # only once, so its crossings are at most its gates less one.
+    if scan.get("order") == "gate":
+        worst = []
+        for name, _, order in chains:
+            owners = [clock_gate(inst, gates) for inst in order]
+            unknown = [inst.getName() for inst, owner in zip(order, owners) if owner is None]
+            if unknown:
+                report.result(False, "scan chain order", f"{name}: no clock gate found for {unknown[:3]}")
+                return
+            crossings = sum(1 for a, b in zip(owners, owners[1:]) if a != b)
+            worst.append((crossings - (len(set(owners)) - 1), name, crossings, len(set(owners))))
+        excess, name, crossings, count = max(worst)
+        report.result(excess <= 0, "scan chain order",
+                      "; ".join(f"{n} {c} crossings, {g} gates" for _, n, c, g in sorted(worst, key=lambda w: w[1])))
+    elif "order" in scan:
+        raise SystemExit(f"check_floorplan: unknown scan order {scan['order']!r}")
 
 
 # ----------------------------------------------------------------------------

@@ -52,7 +52,7 @@ reason = "the chains are stitched by location after global placement"
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.04, 5.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -64,15 +64,19 @@ name     = ["scan_en"]
 modes    = ["func"]
 input_ns = [0.0, 0.5]
 
+# The broadcast and scan inputs arrive at least 40 ps after the bank's mean
+# clock arrival: the top delivered at least 44.8 ps at FF in release 1.0.1
+# (specification, Port budgets of the bank; make hold-budget holds the top to
+# it).
 # The wake input ends on the root clock gate, which is clocked one gated tree
 # depth before the registers.
 [[timing.port]]
 name     = ["bc_wake"]
-input_ns = [0.0, 0.55]
+input_ns = [0.04, 0.55]
 
 [[timing.port]]
 name     = ["bc_*", "rst_n", "scan_in*"]
-input_ns = [0.0, 0.7]
+input_ns = [0.04, 0.7]
 
 [[timing.port]]
 name      = ["bk_*", "scan_out*"]

@@ -31,10 +31,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The top delivers every bank input at least 44 ps after the bank's mean
+# clock arrival at FF and 146 ps at SS (run record hold_1, flat timing of
+# release 1.0.1; make hold-budget), so the minimum delay of the broadcast
+# and the scan inputs is 40 ps (specification, Port budgets of the bank).
 # Broadcast from the top's edge-1 registers, including the root-gate wake
 set broadcast [get_ports {rst_n bc_*}]
 set_input_delay  {*}$outside -max 700 $broadcast
-set_input_delay  {*}$outside -min 0   $broadcast
+set_input_delay  {*}$outside -min 40  $broadcast
 
 # The wake input ends on the root clock gate, whose clock arrives one gated
 # tree depth (about 320 ps at SS) before the registers' mean, so the top
@@ -54,6 +58,6 @@ set_output_delay {*}$outside -min 0   $returned
 set_input_delay  {*}$outside -max 500 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$outside -max 700 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_input_delay  {*}$outside -min 40  [get_ports scan_in*]
 set_output_delay {*}$outside -max 700 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -134,8 +134,40 @@ dict for {inst_name pins} $by_macro {
 # ----------------------------------------------------------------------------
 # Port delays count from the registers' mean clock arrival, which the
 # constraints measure once the tree is marked as built.
+#
+# HOLD_SLACK_MARGIN applies to every path. Where HOLD_BOUNDARY_MARGIN is
+# larger, the paths from the inputs and to the outputs are repaired with that
+# margin instead: the repair reads a copy of the constraints in which every
+# minimum input and output delay is lower by the difference. ORFS writes the
+# constraints of this session into the stage's SDC, so that the repair after
+# global routing keeps the same margins; sign-off reads constraints/ as they
+# are.
 set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC)
+set repair_sdc $::env(REPAIR_SDC)
+if {[info exists ::env(HOLD_BOUNDARY_MARGIN)] && $::env(HOLD_BOUNDARY_MARGIN) ne ""} {
+  set extra [expr {$::env(HOLD_BOUNDARY_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+  set handle [open $repair_sdc]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set changed 0
+  set text {}
+  foreach line $lines {
+    if {[regexp {^(\s*set_(input|output)_delay\s.*-min\s+)(-?[0-9.]+)(\s.*)$} $line -> head kind value tail]} {
+      set line "$head[expr {$value - $extra}]$tail"
+      incr changed
+    }
+    lappend text $line
+  }
+  if {!$changed} {
+    error "HOLD_BOUNDARY_MARGIN: no minimum port delay in $repair_sdc"
+  }
+  set repair_sdc $::env(OBJECTS_DIR)/repair_boundary.sdc
+  set handle [open $repair_sdc w]
+  puts -nonewline $handle [join $text "\n"]
+  close $handle
+  utl::report "Boundary hold margin: $changed minimum port delays lowered by $extra ps in $repair_sdc"
+}
+read_sdc $repair_sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# scan_chains.tcl  Scan chains stitched by location
+# scan_chains.tcl  Scan chains stitched by clock gate and location
 # ----------------------------------------------------------------------------
 
 # SCAN_CHAINS lists the chains of each clock domain as CLOCK:INDEX,INDEX and
@@ -187,25 +187,95 @@ foreach clock [dict keys $scan_chains] {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock gate, then by location
 # ----------------------------------------------------------------------------
-# The domain is cut across its longer side into one strip a chain, with equal
-# flop counts, and each chain runs in a serpentine of bands through its strip,
-# from the end nearest its scan input.
-proc scan_order {flops chains} {
-  global scan_in scan_max scan_first
+# A hop between registers behind two different clock gates joins two trees of
+# different insertion and calls for hold buffers (run record hold_1), so each
+# chain passes from one gate's registers to another's only once. The gates'
+# groups are taken in the order of their centres along the domain's longer
+# side, each group in a serpentine of bands from the corner nearest the
+# previous register, and the sequence is cut into one piece a chain, with
+# equal flop counts. A piece may end inside a group; the next piece then
+# starts in it. Each piece runs from the end nearest its chain's scan input.
 
-  set points {}
-  foreach inst $flops {
-    lassign [scan_center $inst] x y
-    lappend points [list $inst $x $y]
+# The nearest clock gate ahead of a register, or the clock port
+proc scan_gate_of {inst} {
+  global scan_gates
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [scan_driver $net] kind driver
+    if {$kind eq "port"} {
+      return "port $driver"
+    }
+    if {$kind eq "none"} {
+      error "clock net of [$inst getName] has no driver"
+    }
+    set source [$driver getInst]
+    if {[scan_matches [[$source getMaster] getName] $scan_gates]} {
+      return [$source getName]
+    }
+    set input [scan_through $source]
+    if {$input eq {}} {
+      error "clock of [$inst getName] is driven by [$source getName] ([[$source getMaster] getName])"
+    }
+    set net [$input getNet]
+  }
+  error "clock of [$inst getName] does not reach a gate or a port"
+}
+
+# Points {inst x y} in a serpentine of bands through their bounding box, along
+# its longer side, from the corner nearest the point {x y}
+proc scan_serpentine {points from} {
+  if {[llength $points] <= 1} {
+    return $points
   }
   set xs [lsort -real [lmap point $points {lindex $point 1}]]
   set ys [lsort -real [lmap point $points {lindex $point 2}]]
-  set along [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set along  [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
   set across [expr {3 - $along}]
+  set low_along   [lindex [expr {$along == 1 ? $xs : $ys}] 0]
+  set high_along  [lindex [expr {$along == 1 ? $xs : $ys}] end]
+  set low_across  [lindex [expr {$along == 1 ? $ys : $xs}] 0]
+  set high_across [lindex [expr {$along == 1 ? $ys : $xs}] end]
+  set span_along  [expr {max($high_along - $low_along, 1.0)}]
+  set span_across [expr {max($high_across - $low_across, 1.0)}]
 
-  set count [llength $points]
+  # Bands about twice the mean flop spacing high
+  set band  [expr {2.0 * sqrt($span_along * $span_across / [llength $points])}]
+  set bands [expr {max(1, int(round($span_across / $band)))}]
+  set band  [expr {$span_across / $bands}]
+  set from_along  [lindex $from [expr {$along - 1}]]
+  set from_across [lindex $from [expr {$across - 1}]]
+  set from_high_across [expr {abs($from_across - $high_across) < abs($from_across - $low_across)}]
+  set from_high_along  [expr {abs($from_along - $high_along) < abs($from_along - $low_along)}]
+
+  set rows [dict create]
+  foreach point $points {
+    set offset [expr {$from_high_across ? $high_across - [lindex $point $across] : [lindex $point $across] - $low_across}]
+    dict lappend rows [expr {min($bands - 1, int($offset / $band))}] $point
+  }
+  set order {}
+  for {set row 0} {$row < $bands} {incr row} {
+    if {![dict exists $rows $row]} {
+      continue
+    }
+    set sorted [lsort -real -index $along [dict get $rows $row]]
+    if {($row % 2 == 0) == $from_high_along} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+  }
+  return $order
+}
+
+proc scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc scan_order {flops chains} {
+  global scan_in scan_max scan_first
+
+  set count  [llength $flops]
   set strips [llength $chains]
   if {$count > $strips * $scan_max} {
     error "$count flops do not fit $strips chains of at most $scan_max"
@@ -214,55 +284,55 @@ proc scan_order {flops chains} {
     error "$count flops cannot fill $strips chains"
   }
 
-  # Chains in the order of their scan inputs along the cut
+  # Groups by clock gate, and the domain's longer side
+  set groups [dict create]
+  set all {}
+  foreach inst $flops {
+    lassign [scan_center $inst] x y
+    dict lappend groups [scan_gate_of $inst] [list $inst $x $y]
+    lappend all [list $inst $x $y]
+  }
+  set xs [lsort -real [lmap point $all {lindex $point 1}]]
+  set ys [lsort -real [lmap point $all {lindex $point 2}]]
+  set along [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+
+  # Chains in the order of their scan inputs along that side
   set ranked {}
   foreach chain $chains {
     lappend ranked [list $chain {*}[scan_port_center "$scan_in\[$chain\]"]]
   }
   set ranked [lsort -real -index $along $ranked]
 
-  set points [lsort -real -index $along $points]
+  # Groups in the order of their centres, each in a serpentine
+  set centres {}
+  dict for {gate points} $groups {
+    set sum 0.0
+    foreach point $points {
+      set sum [expr {$sum + [lindex $point $along]}]
+    }
+    lappend centres [list $gate [expr {$sum / [llength $points]}]]
+  }
+  set sequence {}
+  set here [lrange [lindex $ranked 0] 1 2]
+  foreach entry [lsort -real -index 1 [lsort -index 0 $centres]] {
+    set ordered [scan_serpentine [dict get $groups [lindex $entry 0]] $here]
+    lappend sequence {*}$ordered
+    set here [lrange [lindex $ordered end] 1 2]
+  }
+
+  # One piece a chain
   set result [dict create]
   set begin 0
   for {set strip 0} {$strip < $strips} {incr strip} {
     set size [expr {$count / $strips + ($strip < $count % $strips ? 1 : 0)}]
-    set members [lrange $points $begin [expr {$begin + $size - 1}]]
+    set piece [lrange $sequence $begin [expr {$begin + $size - 1}]]
     incr begin $size
     lassign [lindex $ranked $strip] chain port_x port_y
-    set port [list {} $port_x $port_y]
-
-    set low_along   [lindex [lsort -real -index $along $members] 0 $along]
-    set high_along  [lindex [lsort -real -index $along $members] end $along]
-    set low_across  [lindex [lsort -real -index $across $members] 0 $across]
-    set high_across [lindex [lsort -real -index $across $members] end $across]
-    set span_along  [expr {max($high_along - $low_along, 1.0)}]
-    set span_across [expr {max($high_across - $low_across, 1.0)}]
-
-    # Bands about twice the mean flop spacing high
-    set band  [expr {2.0 * sqrt($span_along * $span_across / $size)}]
-    set bands [expr {max(1, int(round($span_across / $band)))}]
-    set band  [expr {$span_across / $bands}]
-    set from_high_across [expr {abs([lindex $port $across] - $high_across) < abs([lindex $port $across] - $low_across)}]
-    set from_high_along  [expr {abs([lindex $port $along] - $high_along) < abs([lindex $port $along] - $low_along)}]
-
-    set rows [dict create]
-    foreach point $members {
-      set offset [expr {$from_high_across ? $high_across - [lindex $point $across] : [lindex $point $across] - $low_across}]
-      set row [expr {min($bands - 1, int($offset / $band))}]
-      dict lappend rows $row $point
+    set port [list $port_x $port_y]
+    if {[scan_distance $port [lrange [lindex $piece end] 1 2]] < [scan_distance $port [lrange [lindex $piece 0] 1 2]]} {
+      set piece [lreverse $piece]
     }
-    set order {}
-    for {set row 0} {$row < $bands} {incr row} {
-      if {![dict exists $rows $row]} {
-        continue
-      }
-      set reverse [expr {($row % 2 == 0) == $from_high_along}]
-      set sorted [lsort -real -index $along [dict get $rows $row]]
-      if {$reverse} {
-        set sorted [lreverse $sorted]
-      }
-      lappend order {*}[lmap point $sorted {lindex $point 0}]
-    }
+    set order [lmap point $piece {lindex $point 0}]
 
     # A chain must not end on a first synchronizer stage, so the nearest
     # flop before it that is not one moves to the end.
@@ -406,15 +476,24 @@ foreach clock [lsort [dict keys $scan_chains]] {
 
     set length 0.0
     set previous [scan_port_center "$scan_in\[$chain\]"]
+    set gates [dict create]
+    set crossings 0
+    set last_gate {}
     foreach inst $order {
       set here [scan_center $inst]
       set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
       set previous $here
+      set gate [scan_gate_of $inst]
+      if {$last_gate ne {} && $gate ne $last_gate} {
+        incr crossings
+      }
+      set last_gate $gate
+      dict set gates $gate 1
     }
     incr scan_total [llength $order]
-    lappend scan_report [list $chain $clock $order $length]
-    utl::report [format "Scan chain %d on %s: %d flops, %.0f um, %s to %s" $chain $clock [llength $order] $length \
-      [[lindex $order 0] getName] [[lindex $order end] getName]]
+    lappend scan_report [list $chain $clock $order $length $crossings [dict size $gates]]
+    utl::report [format "Scan chain %d on %s: %d flops, %.0f um, %d clock gates, %d crossings, %s to %s" $chain $clock \
+      [llength $order] $length [dict size $gates] $crossings [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
 }
 utl::report "Scan chains: $scan_total flops stitched, $scan_left exempt, [dict size $scan_first] first synchronizer stages kept off chain ends"
@@ -422,8 +501,9 @@ utl::report "Scan chains: $scan_total flops stitched, $scan_left exempt, [dict s
 if {[info exists ::env(REPORTS_DIR)]} {
   set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
   foreach entry $scan_report {
-    lassign $entry chain clock order length
-    puts $file [format "chain %d clock %s flops %d wire_um %.0f" $chain $clock [llength $order] $length]
+    lassign $entry chain clock order length crossings gates
+    puts $file [format "chain %d clock %s flops %d wire_um %.0f gates %d crossings %d" $chain $clock \
+      [llength $order] $length $gates $crossings]
     set position 0
     foreach inst $order {
       puts $file [format "  %d %s" $position [$inst getName]]

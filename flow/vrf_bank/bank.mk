@@ -212,6 +212,28 @@ bank-ci: bank-modes
 	signoff run signoff/vrf_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BANK_EARLY_OUT)
 
 # ----------------------------------------------------------------------------
+# Scan order rule on a bad input
+# ----------------------------------------------------------------------------
+# The placed bank's chains stitched again by location alone: the floorplan
+# and scan check must fail on the order rule and on nothing else.
+SCAN_ORDER_BAD := $(BUILD)/scan-order-bad
+
+bank-scan-order-bad: bank-place
+	@mkdir -p $(SCAN_ORDER_BAD)
+	openroad -python -exit scripts/scan_order_bad.py flow/vrf_bank/targets.toml $(BANK_RESULTS)/3_place.odb \
+	  $(SCAN_ORDER_BAD)/vrf_bank.odb > $(SCAN_ORDER_BAD)/stitch.log 2>&1
+	@if openroad -python -exit scripts/check_floorplan.py flow/vrf_bank/targets.toml $(SCAN_ORDER_BAD)/vrf_bank.odb \
+	  START_DB=$(BANK_RESULTS)/2_floorplan.odb \
+	  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(BANK_ORFS) print-$(key) | sed -n 's/^$(key): //p')) \
+	  > $(SCAN_ORDER_BAD)/check.log 2>&1; then echo "bad input scan order: passed"; exit 1; fi
+	@grep -q '^MISS  scan chain order' $(SCAN_ORDER_BAD)/check.log && grep -q '^FLOORPLAN FAIL: 1 misses' $(SCAN_ORDER_BAD)/check.log \
+	  || { echo "bad input scan order: failed for another reason"; cat $(SCAN_ORDER_BAD)/check.log; exit 1; }
+	@grep '^MISS' $(SCAN_ORDER_BAD)/check.log
+	@echo "bad input scan order: failed as expected"
+
+.PHONY: bank-scan-order-bad
+
+# ----------------------------------------------------------------------------
 # View tables on bad inputs
 # ----------------------------------------------------------------------------
 # view_tables.py must stop on two sessions that did not apply their input

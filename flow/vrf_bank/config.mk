@@ -87,7 +87,12 @@ export CTS_DETACH_PINS        = rclk wclk
 export CTS_MACRO_BUFFER       = BUFx4_ASAP7_75t_L
 export CTS_MACRO_TOLERANCE    = 20
 export REPAIR_SDC             = $(VRF_ROOT)/constraints/vrf_bank/func.sdc
-export HOLD_SLACK_MARGIN      = 20
+# Hold margins (specification, Clock trees): 3 ps on every path, for the
+# change from placement estimates to extracted wires, and 10 ps on the
+# paths from the inputs and to the outputs, for the 4 to 6 ps by which
+# flat timing reads a bank's hold below its own (cts_repair.tcl).
+export HOLD_SLACK_MARGIN      = 3
+export HOLD_BOUNDARY_MARGIN   = 10
 
 # ----------------------------------------------------------------------------
 # Global route
