@@ -16,9 +16,11 @@ Hold 1: the bank's hold buffers by cause, and a bank rebuilt at them
   as in the flow's tree stage) and ``make hold-count`` (both levels' final
   databases with ``6_final.spef``). Each is one openroad session a corner.
 - The top's delivery at the bank inputs: ``scripts/hold_budget.tcl`` in sta
-  on the hand-off netlists and parasitics of release_2, whose layout
-  release_3 repeats, with the reference registers that release_2's flat
-  timing chose (``flat_func_CORNER.sdc``).
+  on the hand-off netlists and parasitics of release_3, with the reference
+  registers that its flat timing chose (``flat_func_CORNER.sdc``), run by
+  hand with the settings of ``make hold-budget``, then
+  ``scripts/hold_budget.py`` against 40 ps (PASS). The same sessions on
+  release_2's hand-off gave the same tables.
 - Rebuild: the bank's flow from synthesis to its views at four threads, in a
   checkout of the flow changes of section 3, then ``signoff run
   signoff/vrf_bank.toml`` (three threads) and ``make hold-count`` for the
