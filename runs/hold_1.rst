@@ -10,7 +10,7 @@ Hold 1: the bank's hold buffers by cause, and a bank rebuilt at them
 =======
 
 - Baseline: the build of release 1.0.1 (run record release_3, commit 3459300),
-  read with the hold scripts of commit ffc5298, which change no flow input:
+  read with the hold scripts of commit c3b95f9, which change no flow input:
   ``make hold-diagnosis`` (the bank's clock-tree database ``4_cts.odb`` with
   its 4,449 hold buffers taken out, placement estimate with clock wires on M5
   as in the flow's tree stage) and ``make hold-count`` (both levels' final

@@ -99,6 +99,18 @@ Open:
 - The SRAM has only a typical-corner model and no layout: its timing at SS
   and FF, its power (2 mW a macro) and the IR drop that rests on it are
   estimates.
+- Release 1.1, hold buffers of the bank (run record hold_1): main's flow now
+  orders each scan chain by clock gate, repairs hold with 3 ps on every path
+  and 10 ps at the ports, and counts on a minimum input delay of 40 ps at the
+  bank's broadcast and scan inputs, under the 44.8 ps that the top delivers
+  at FF. A bank rebuilt so held 423 hold buffers against 4,552 (7 on scan
+  hops against 3,113) and 30,213 instances against 34,345, and passed every
+  sign-off check but the record of release 1.0's figures; its setup at SS
+  fell from +21.6 to +17.7 ps and its hold at FF from +7.5 to +2.5 ps. The
+  top has not been rebuilt on these banks, and `make signoff` of main has not
+  run: the figures above are release 1.0.1's, whose flow is commit 3459300.
+  `runs/signoff.csv`, the planned size and the size figures of the
+  specification follow in release 1.1.
 - The top's flow stages hash the bank's LEF by its absolute path, so a
   checkout in another folder rebuilds the top although nothing changed.
 - `signoff/pending` is empty.
@@ -141,6 +153,7 @@ where the flow installs it; none of its files are copied here.
 | `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing, final floorplan checks and the view arcs |
 | `make view-arcs` | times each level as its views are written and judges the hand-off's early and late views of both levels, and the bank views' early derate in the top's constraints, against the output arrivals |
 | `make handoff-sdc-check` | times both levels in every mode at SS and FF with `constraints/` and with the hand-off SDCs, and requires the same slack at every port |
+| `make hold-count`, `make hold-diagnosis`, `make hold-budget` | hold buffers of both final databases by cause, judged against the bank's limits; the bank's clock-tree database with its hold buffers taken out, with the slack and skew that called each; the minimum input delay that the top delivers to each bank, against the bank's budget (the first and last are part of `make final-checks`) |
 | `make vectors`, `make vectors-check` | regenerates the vectors and golden signature, or checks the committed ones |
 | `make model` | runs the Murphi models (outside CI, about 4 minutes) |
 | `make formal-restore` | proves the restore lookup's default unreachable (outside CI, about 2 minutes) |
