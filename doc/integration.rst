@@ -50,7 +50,7 @@ Item                           Value                                   Run
 Bank die                       121.824 x 61.560 um                     release_1
 Top die                        542.592 x 185.760 um                    top_route_5
 Top core                       (0.864, 1.080) to (541.728, 184.680) um top_route_5
-Instances, with taps           301,547                                 release_2  
+Instances, with taps           268,119                                 release_4
 ============================== ======================================= ============
 
 The regions of the core are listed below, on the outline of top_route_5.
@@ -282,11 +282,11 @@ measured drops are listed below.
 ========================= ======= ========= ================ ================ ============
 Analysis                  Level   Share     VDD              VSS              Run
 ========================= ======= ========= ================ ================ ============
-Sign-off, full load       top     1.9%      1.483% (est.)    1.244% (est.)    release_2
-Sign-off, full load       bank    0.5%      0.448% (est.)    0.416% (est.)    release_2
-Own, 1.25 x full load     top     2.375%    0.904% (est.)    0.813% (est.)    release_2
-Own, 1.25 x full load     bank    0.625%    0.562% (est.)    0.523% (est.)    release_2
-Own, 1.25 x full load     block   3%        1.466% (est.)    1.336% (est.)    release_2
+Sign-off, full load       top     1.9%      1.449% (est.)    1.217% (est.)    release_4
+Sign-off, full load       bank    0.5%      0.414% (est.)    0.416% (est.)    release_4
+Own, 1.25 x full load     top     2.375%    0.866% (est.)    0.747% (est.)    release_4
+Own, 1.25 x full load     bank    0.625%    0.520% (est.)    0.523% (est.)    release_4
+Own, 1.25 x full load     block   3%        1.385% (est.)    1.270% (est.)    release_4
 ========================= ======= ========= ================ ================ ============
 
 Both analyses draw the SRAM current from its typical model and differ in the
@@ -304,11 +304,11 @@ apart. The figures are listed below.
 =================================== ================== ======== ============
 Figure                              Value              Limit    Run
 =================================== ================== ======== ============
-Full load (test=workload), cells    73.56 mW                    release_2
-One third (test=third), of full     34.13%             45%      release_2
-Idle (test=idle), of full           5.11%              15%      release_2
+Full load (test=workload), cells    69.09 mW                    release_4
+One third (test=third), of full     34.23%             45%      release_4
+Idle (test=idle), of full           5.47%              15%      release_4
 SRAM macros, 16 at 2 mW each        32 mW (est.)                design
-Sign-off's power at the workload    183.9 mW (est.)             release_2
+Sign-off's power at the workload    179.4 mW (est.)             release_4
 =================================== ================== ======== ============
 
 Sign-off's figure counts each SRAM at its Liberty power, which the bank's run
@@ -359,21 +359,21 @@ bank-clocks``) gives the latency of the port registers apart.
 =============================================== ============== ============
 Figure (SS)                                     Value          Run
 =============================================== ============== ============
-Top, mean insertion delay at the registers      682 ps         release_2
-Top, skew over all registers                    165 ps         release_2
-Top, skew of the port registers, clk / aclk     23 / 6 ps      release_2
-Top, clock slew, worst (TT)                     41.9 ps        release_2
-Top, bank tree from the port to each bank pin   289 to 305 ps  release_2
-Bank, mean insertion delay                      323 ps         release_2
-Bank, skew over all registers                   43 ps          release_2
-Bank, skew of the port registers                31 ps          release_2
-Bank, clock slew, worst (TT)                    29.1 ps        release_2
+Top, mean insertion delay at the registers      715 ps         release_4
+Top, skew over all registers                    112 ps         release_4
+Top, skew of the port registers, clk / aclk     16 / 6 ps      release_4
+Top, clock slew, worst (TT)                     34.3 ps        release_4
+Top, bank tree from the port to each bank pin   307 to 325 ps  release_4
+Bank, mean insertion delay                      327 ps         release_4
+Bank, skew over all registers                   39 ps          release_4
+Bank, skew of the port registers                26 ps          release_4
+Bank, clock slew, worst (TT)                    28.0 ps        release_4
 =============================================== ============== ============
 
 The skew of the top's port registers is sign-off's, in the functional mode.
-In shift, which counts every register, it is 145 ps (limit 500 ps), set by
-the one register ``u_reset.bank_reset_n[0]``, whose clock arrives 145 ps
-after the mean; that register also sets the skew over all registers.
+In shift, which counts every register, it is 94 ps (limit 500 ps), set by
+the one register ``u_reset.bank_reset_n[0]``, whose clock arrives 94 ps
+after the mean (release_4; 145 ps in release_2).
 
 Latency in the views
 --------------------
@@ -574,10 +574,10 @@ are listed below.
      - specification, section 11.1
 
 The lengths of the top's own chains are those of the specification; the
-flow's log of release_2 gives each chain's length as stitched (chain 35, on
+flow's log of release_4 gives each chain's length as stitched (chain 35, on
 aclk, 62 flops). A shift through all 36 chains of the final netlists (725
 shift cycles at 10 ns), with four-state reset and both BIST runs, passed on
-the flat netlists of release_2 (``make netsim``). The BIST log of the
+the flat netlists of release_4 (``make netsim``). The BIST log of the
 hand-off gives 261 test cycles a run and the signature 13f092183e124c34 with
 good SRAMs, and 1bf092183e124c34 with one stuck cell in every SRAM.
 
@@ -752,13 +752,13 @@ The top is timed against the bank's views, and ``make flat-timing`` times it
 again with every bank flat. The worst differences at the bank boundary are
 listed below.
 
-========================================= ====================== ==============
-Path                                      Views against flat     Run
-========================================= ====================== ==============
-Bank inputs, setup and hold               within 2.6 ps          release_2
-Root clock-gate wake, setup and hold      30 ps pessimistic      release_2
-Hold from the bank outputs                5 to 20 ps pessimistic release_2
-========================================= ====================== ==============
+========================================= ========================= ==============
+Path                                      Views against flat        Run
+========================================= ========================= ==============
+Bank inputs, setup and hold               within 3.6 ps             release_4
+Root clock-gate wake, setup and hold      16 to 30 ps pessimistic   release_4
+Hold from the bank outputs                6 to 19 ps pessimistic    release_4
+========================================= ========================= ==============
 
 Each output arc of the flow's views holds one clock-to-output table, which
 ``write_timing_model`` takes from the late analysis. The kit's Liberty gives
@@ -768,7 +768,8 @@ of the table at SS (0.926 at TT, 0.931 at FF, run record views_2). The top's
 own sign-off reads one library per corner, so its constraints derate the
 bank views' cell delays early by 0.86 in every mode, which is at most 0.95
 times that ratio. With the derate the bank views read hold from every bank
-output group 4.9 to 19.8 ps worse than flat timing in release_2.
+output group 5.6 to 19.3 ps worse than flat timing in release_4 (4.9 to 19.8
+ps in release_2).
 
 Hand-off views
 --------------
@@ -849,16 +850,16 @@ register's own early and late clock paths and the common-path credit, which
 one number for the mean arrival would not. Sign-off times one corner a
 session and may choose another register at each corner, so one file is
 written for each mode and corner. The files read in a plain OpenSTA session
-with the hand-off folder and the kit's Liberty. The registers of release_2
+with the hand-off folder and the kit's Liberty. The registers of release_4
 are listed below.
 
-=====  =====  ====================================  ====================================  ====================================
-Level  Clock  SS                                    TT                                    FF
-=====  =====  ====================================  ====================================  ====================================
-bank   clk    ``u_bist.signature[85]``              ``u_tags.slot_valid[15]``             ``u_visible.g_register[15].value[35]``
-top    clk    ``u_merge.g_lane[2].lane_data[42]``   ``u_merge.g_lane[4].lane_data[17]``   ``u_port.g_write_lane[2].data[16]``
-top    aclk   ``u_axi.axi_rdata[14]``               ``u_axi.write_addr[0]``               ``u_axi.write_addr[0]``
-=====  =====  ====================================  ====================================  ====================================
+=====  =====  =====================================  =====================================  =========================
+Level  Clock  SS                                     TT                                     FF
+=====  =====  =====================================  =====================================  =========================
+bank   clk    ``u_visible.g_register[8].value[32]``  ``u_visible.g_register[0].value[61]``  ``u_bist.signature[112]``
+top    clk    ``u_merge.g_lane[0].lane_data[43]``    ``u_port.g_write_lane[1].data[52]``    ``u_bist.lfsr[44]``
+top    aclk   ``u_axi.axi_rdata[5]``                 ``u_axi.axi_rdata[1]``                 ``u_axi.axi_rdata[20]``
+=====  =====  =====================================  =====================================  =========================
 
 The kit's ICG cell carries a ``when`` condition on its clock arc, so a gate
 held open with SE at 1 passes no rising edge in OpenSTA, and the registers
@@ -867,7 +868,7 @@ Liberty with that condition dropped, and so do the generator and the
 comparison below (``scripts/handoff_sdc_liberty.py``). A chip that times the
 block in shift with the kit's files as shipped will not see those registers,
 and in the bank the register nearest the mean then moves (mean 352 ps in
-place of 323 ps at SS).
+place of 323 ps at SS, release_2).
 
 ``make handoff-sdc-check`` times each level's final database in every mode
 at SS and FF twice, once with ``constraints/`` and the helper and once with
@@ -883,14 +884,16 @@ Status
 Results
 -------
 
-Release 1.0.1 is commit 3459300. One ``make signoff`` from a fresh clone of
+Release 1.1 is commit 658594d. One ``make signoff`` from a fresh clone of
 it, with an empty build folder, gave SIGNOFF PASS at both levels, and every
-own check passed, the view arcs and the comparison of the hand-off
-constraints among them (run record release_3, 2 h 57 min). Its layout is
-that of release 1.0 (commit 05e6446, run record release_2) byte for byte, and
-every sign-off figure is the same, so the figures of release_2 below hold for
-both. The verdicts and the timing of both levels are listed below. Setup and hold are the worst slack in ps at
-SS, TT and FF; TNS is 0 everywhere.
+own check passed, the view arcs, the comparison of the hand-off constraints
+and the hold-buffer counts among them (run record release_4). Against
+release 1.0.1 (commit 3459300, run record release_3, the layout of release
+1.0), each bank holds 423 hold buffers in place of 4,552, and the block
+256,846 logic cells in place of 290,274; the ports, the outline, the pins and
+the bump sites are unchanged. The verdicts and the timing of both levels are
+listed below. Setup and hold are the worst slack in ps at SS, TT and FF; TNS
+is 0 everywhere.
 
 .. list-table::
    :header-rows: 1
@@ -903,44 +906,44 @@ SS, TT and FF; TNS is 0 everywhere.
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 29 checks passed
-     - release_2
+     - release_4
    * - Setup, func and bist
-     - +11.7 / +200.7 / +302.3
-     - +21.6 / +122.1 / +175.2
-     - release_2
+     - +27.3 / +220.3 / +311.6
+     - +17.7 / +118.7 / +173.1
+     - release_4
    * - Setup, shift
-     - +1,079.5 / +1,088.9 / +1,094.9
-     - +4,688 / +4,781 / +4,831
-     - release_2
+     - +1,046.8 / +1,066.6 / +1,078.0
+     - +4,729 / +4,804 / +4,844
+     - release_4
    * - Hold, every mode
-     - +9.2 / +14.9 / +4.9
-     - +32.6 / +21.6 / +7.5
-     - release_2
+     - +17.2 / +14.0 / +2.6
+     - +10.6 / +9.6 / +2.5
+     - release_4
    * - Removal, shift
-     - +77.1 / +32.7 / +6.5
+     - +68.1 / +38.1 / +12.3
      - n.a.
-     - release_2
+     - release_4
    * - Flat timing of the block
-     - Every mode met at SS and FF: setup +11.7, hold +9.2 at SS and +4.9
-       at FF, shift hold +3.7 at FF
+     - Every mode met at SS and FF: setup +27.3, hold +18.2 at SS and +2.5
+       at FF, shift hold +11.6 at FF
      - Every bank boundary met
-     - release_2
+     - release_4
    * - DRC markers judged, LVS, router
      - 0, pass, 0
      - 0, pass, 0
-     - release_2
+     - release_4
    * - DRC markers of stock rules, not judged
-     - 441,297
-     - 12,302
-     - release_2
+     - 435,460
+     - 11,294
+     - release_4
    * - Pins over the 320 ps slew limit
-     - none (worst 293.0 ps at SS)
-     - none (worst 307.1 ps at SS)
-     - release_2
+     - none (worst 308.2 ps at SS)
+     - none (worst 289.5 ps at SS)
+     - release_4
    * - SLVT share (limit 28%)
-     - 13.63%, block 5.98%
-     - 5.55%
-     - release_2
+     - 9.09%, block 6.43%
+     - 6.27%
+     - release_4
 
 The kit has no antenna rules, so antenna is not checked at either level.
 

@@ -394,6 +394,29 @@ as they are. The scan hops inside the bank get no margin beyond the 3 ps, since
 a hop inside one gate's group has a clock-to-output of about 33 ps at FF
 against a hold time of about 5 ps and no skew beyond the tree's own.
 
+``make hold-count`` (part of ``make final-checks``) puts each hold buffer of
+both levels' final databases down to the worst hold path that it feeds, and
+holds a bank to at most 1,138 hold buffers and 311 on scan hops, a quarter of
+release 1.0's 4,552 and a tenth of its 3,113. The counts by cause are listed
+below, release 1.0 (counted on release_3, whose layout is release_2's)
+against release 1.1 (release_4).
+
+==============================  ================  ================
+Cause of the worst path fed     Bank, 1.0 / 1.1   Top, 1.0 / 1.1
+==============================  ================  ================
+Scan hop, one clock gate        223 / 0           146 / 156
+Scan hop, two clock gates       2,890 / 7         175 / 3
+Functional, inside the level    16 / 0            80 / 83
+Into a bank (top only)          0 / 0             16 / 92
+Level boundary                  1,423 / 416       1,754 / 1,645
+No functional path              0 / 0             26 / 21
+**All**                         **4,552 / 423**   **2,197 / 2,000**
+==============================  ================  ================
+
+The top's buffers on paths into the banks are the repair that the bank's
+minimum input delay of 40 ps (section Port budgets of the bank) leaves to
+the top.
+
 At the top, the eight bank clock pins are taken off the tree builder and driven
 by an H-tree of the project's own along the spine, about 330 ps from the root
 to each pin. The ``clk`` and ``aclk`` trees of the top's own registers and the
@@ -583,6 +606,8 @@ timing); with 0 ps, the input paths at SS, whose clock is derated over the
 whole latency at both ends, took about 1,400 hold buffers in each bank. The
 top's sign-off times the bank's inputs against the bank views, which carry the
 bank's own hold checks, so a top that delivers less is repaired at the top.
+In release 1.1 the top delivers every bank input at least 56.1 ps after that
+arrival at FF and 169.2 ps at SS (run record release_4).
 ``make hold-budget`` (part of ``make final-checks``) times the final netlists
 flat and fails if the top delivers any bank input earlier than the budget.
 The split of each path is listed below.
@@ -878,23 +903,33 @@ The block figures count eight banks and the top. The placed top includes
 repair buffers on the spine.
 
 The routed levels are larger, mostly by the scan port buffers, the clock
-trees and about 2,100 hold buffers in each bank, most of them on the scan
-chain hops. The planned sizes are corrected to the routed counts of top_signoff_1
-listed below (``make final-checks``), without fill cells. SLVT shares count logic cells.
+trees and the hold buffers. The planned sizes were first corrected to the
+routed counts of top_signoff_1 (``make final-checks``, without fill cells):
+32,908 instances with taps in a bank (32,004 logic cells), 17,380 in the top
+(13,339) and 280,644 in the block (269,371). A bank then held about 2,100
+hold buffers, most of them on the scan chain hops. Release 1.0 (release_2)
+had 35,249 instances with taps in a bank (34,345 logic cells, 4,552 of them
+hold buffers), 19,555 in the top (15,514) and 301,547 in the block
+(290,274), 7.4% above that plan.
+
+Release 1.1 orders the scan chains by clock gate and repairs hold with the
+margins of the clock-tree section, which leaves 423 hold buffers in a bank.
+The planned sizes are corrected to its routed counts (release_4, ``make
+final-checks``, without fill cells), listed below, and are the reference
+from release 1.1 on. SLVT shares count logic cells.
 
 ============  ==================  ==================  ====================
 Level         Routed, with taps   Logic cells         SLVT share
 ============  ==================  ==================  ====================
-Bank          32,908              32,004              5.96%
-Top           17,380              13,339              9.27%
-Block         280,644             269,371             6.12%
+Bank          31,117              30,213              6.27%
+Top           19,183              15,142              9.09%
+Block         268,119             256,846             6.43%
 ============  ==================  ==================  ====================
 
-The block count is 11.3% above the planned size of the first placement and
-26.4% above the estimate of 222,000. The released layout (release_2) has
-35,249 instances with taps in a bank (34,345 logic cells, SLVT 5.55%),
-19,555 in the top (15,514, SLVT 13.63%) and 301,547 in the block (290,274,
-SLVT 5.98%), 7.4% above the routed planned size.
+The block count is 4.5% below the planned size of top_signoff_1, 11.1%
+below release 1.0's count and 20.8% above the estimate of 222,000. The top
+holds 372 fewer logic cells than in release 1.0, 197 of them hold buffers
+(``make hold-count``).
 
 RTL freeze
 ==========
