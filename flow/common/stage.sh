@@ -15,6 +15,7 @@ settings=$2
 shift 2
 
 # Hash of names, contents and settings
+root=$(pwd -P)
 digest() {
     printf '%s\n' "$settings"
     while [ "$1" != "--" ]; do
@@ -25,7 +26,10 @@ digest() {
             echo "stage.sh: missing input $file" >&2
             return 1
         fi
-        printf '== %s\n' "$input"
+        # A name under the checkout is hashed relative to it, so that a
+        # checkout in another folder keeps its stamps.
+        local name=${input#"$root"/}
+        printf '== %s\n' "${name#"$PWD"/}"
         if [ "$input" != "$file" ]; then
             section=${input#*@}
             # A title is the one comment line between two rule lines, so a

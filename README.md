@@ -135,6 +135,12 @@ Closed:
   to 59.9 ps); and SDCs per mode and corner with the sign-off's reference
   register written out, which time to the same slack as `constraints/` at
   every port (`make handoff-sdc-check`).
+- Flow stages hash their inputs' names relative to the checkout
+  (`flow/common/stage.sh`, after release 1.1), so a checkout in another
+  folder keeps its stamps: the top's synthesis stage of release_4's build
+  hashes the same in its own clone and in a second clone on the same build,
+  and every bank stage keeps its stamp. A build made before the change
+  reruns the top's stages once.
 - The own checks of what `signoff` does not measure, each seen to fail on a
   bad input (`make selftest`), and CI (`.ci/run`, which calls `make ci`).
 
@@ -147,8 +153,6 @@ Open:
   on repair margins of 3 ps; flat timing reads +2.5 ps. Setup at SS in the
   bank is 3.9 ps below release 1.0.1's, on the same path (run record
   release_4).
-- The top's flow stages hash the bank's LEF by its absolute path, so a
-  checkout in another folder rebuilds the top although nothing changed.
 - `signoff/pending` is empty.
 
 ## Layout of the repository
