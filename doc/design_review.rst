@@ -87,8 +87,9 @@ runs.
        BIST run, the AXI slave accepts transfers and answers OKAY. A BIST
        start is lost at the crossing and a STATUS read returns reset values.
      - Serious
-     - The AXI ready outputs stay low while either domain is in reset or
-       initialization.
+     - The AXI ready outputs are low while either domain is in reset or
+       initialization, from the second ``aclk`` edge after ``rst_n`` is
+       asserted (interface document, section 7.1).
      - test=reset_clk, test=reset_min, test=bist_axi
    * - R6
      - At depth 2 a register's level-0 value exists only in SRAM. A BIST run

@@ -507,8 +507,9 @@ are listed below.
      - The slave is ready once the ``clk`` domain is out of reset and
        initialization
    * - Alone
-     - The AXI slave keeps its state. Its ready outputs stay low, and a
-       transaction already accepted is answered with SLVERR
+     - The AXI slave keeps its state. Its ready outputs are low from the
+       second ``aclk`` edge after the assertion, and a transaction taken
+       before then is answered with SLVERR (interface document, section 7.1)
      - The ``clk`` domain and the core interface run on. A transaction in
        progress is dropped with no response
 

@@ -256,12 +256,11 @@ waits until its write queue is empty and then reloads, from its SRAMs, every
 register whose visible version was discarded. It reloads two registers a cycle,
 one from each SRAM and lowest entry first, and one a cycle when every such
 register lies in one SRAM. A full bank of 16 registers is restored in 8 cycles.
-``rf_ready`` rises again once every bank has finished. With an empty write
-queue it is low for 4 cycles when no register is restored, and otherwise for
-7 + *N* cycles, where *N* is the largest number of registers that one SRAM of
-any bank restores (at most 8). Writes still queued at the abort can delay it by
-up to four cycles, so a testbench should wait for ``rf_ready`` rather than
-count.
+``rf_ready`` rises again once every bank has finished. When *Q*\ :sub:`0` and
+*Q*\ :sub:`1` (section 4.5) are zero in every bank after the abort's cycle, it
+is low for 4 cycles when no register is restored, and otherwise for 7 + *N*
+cycles, where *N* is the largest number of registers that one SRAM of any bank
+restores (at most 8). Writes still queued lengthen it by up to four cycles.
 
 Reads accepted in cycle *t* or earlier return the values from before the
 abort. Reads accepted after ``rf_ready`` rises return the restored values.
@@ -352,9 +351,9 @@ finished, 15 cycles after the release. A release close to a ``clk`` edge can add
 one cycle in the synchronizer. The first cycle with ``rf_ready`` high is an
 ordinary cycle.
 
-While the ``clk`` domain is in reset or initialization the AXI slave accepts
-no new transaction (section 7.1). ``rst_n`` alone leaves the AXI slave's own
-state alone. A transaction that the slave has already accepted is completed
+From the second ``aclk`` edge after ``rst_n`` is asserted until initialization
+has finished, the AXI slave accepts no new transaction (section 7.1). ``rst_n``
+alone leaves the AXI slave's own state alone. A transaction that the slave has already accepted is completed
 with SLVERR (section 7.5), so the AXI master never waits for a response that
 does not come.
 
@@ -365,9 +364,8 @@ Reset of the aclk domain
 the reset, and a transaction in progress is dropped with no response owed,
 because the master is reset with it. The ``clk`` domain keeps running. Reads,
 writes, commands, a restore and a BIST run continue, ``rf_ready`` is not
-affected, and the ERROR register keeps its bits. A BIST start written over AXI
-that has not reached the ``clk`` domain when ``aresetn`` is asserted may or may
-not start the run.
+affected, and the ERROR register keeps its bits. A CONTROL or ERROR write taken
+before ``aresetn`` is asserted still acts.
 
 Outputs during and after reset
 ------------------------------
@@ -399,7 +397,7 @@ asserted, and no control output is unknown at that point.
      - 0
      - 0 until a BIST run passes
    * - axi_awready, axi_wready, axi_arready
-     - 0
+     - 0, from the second ``aclk`` edge after ``rst_n`` is asserted (section 7.1)
      - Low until both domains are out of reset and initialization
    * - axi_bvalid, axi_rvalid
      - 0 (aresetn)
@@ -413,18 +411,21 @@ Transactions
 ------------
 
 The slave handles one write and one read at a time, independently of each
-other. For a write it waits until both ``axi_awvalid`` and ``axi_wvalid`` are
-high, then raises ``axi_awready`` and ``axi_wready`` together for one ``aclk``
-cycle. Address and data are therefore taken on the same edge, whichever the
-master presented first. ``axi_bvalid`` rises one ``aclk`` cycle after that
-handshake and stays high until ``axi_bready``. A read is taken the same way
-with ``axi_arready``, and ``axi_rvalid`` with ``axi_rdata`` rises one ``aclk``
-cycle after the handshake. No new write is taken while a write response is
-waiting for ``axi_bready``, and likewise for reads.
+other. For a write it raises ``axi_awready`` and ``axi_wready`` together for one
+``aclk`` cycle. It raises them on the first ``aclk`` edge at which both valids
+are high, no response of that channel is still waiting after that edge, and
+both domains are ready. Address and data are therefore taken on the same edge,
+whichever the master presented first. ``axi_bvalid`` rises one ``aclk`` cycle
+after that handshake and stays high until ``axi_bready``. For a read it raises
+``axi_arready`` for one ``aclk`` cycle, on the first ``aclk`` edge at which
+``axi_arvalid`` is high, no read response is still waiting after that edge, and
+both domains are ready. ``axi_rvalid`` with ``axi_rdata`` rises one ``aclk``
+cycle after that handshake.
 
-The ready outputs stay low while either domain is in reset or initialization.
-A master that raises a valid during that time is served once both domains are
-ready.
+After ``rst_n`` is asserted the ready outputs are low from the second ``aclk``
+edge on. A transaction taken before then is answered SLVERR (section 7.5). A
+master that raises a valid while either domain is in reset or initialization
+is served once both domains are ready.
 
 Register map
 ------------
@@ -454,8 +455,8 @@ high. Bits not listed read as zero.
 Register fields
 ---------------
 
-The fields of STATUS are listed below. STATUS shows the ``clk`` domain's state
-at the ``aclk`` edge that raises ``axi_rvalid``.
+A read returns each register's value in the ``clk`` cycle that ends at the
+``aclk`` edge that raises ``axi_rvalid``. The fields of STATUS are listed below.
 
 ======= ============== ==========================================================
 Bits    Field          Meaning
@@ -470,8 +471,9 @@ Bits    Field          Meaning
 
 The fields of ERROR are listed below. Each bit is set by a refused command in
 the ``clk`` domain and stays set until it is cleared by writing 1 to it or by
-``rst_n``. When a refusal and a clear of the same bit fall in the same ``clk``
-cycle the bit stays set, so no refusal is lost.
+``rst_n``. A write of 1 clears the bit for commands refused in every ``clk``
+cycle up to the one that ends at its handshake edge. A command refused in a
+later cycle leaves the bit set, so no refusal is lost.
 
 ======= ============== ==========================================================
 Bit     Field          Set by
@@ -484,7 +486,10 @@ Bit     Field          Set by
 ======= ============== ==========================================================
 
 SIGNATURE_LO, SIGNATURE_HI and BIST_FAIL read zero until a BIST run has
-finished, and then hold its result until ``rst_n``.
+finished, and then hold its result until ``rst_n``. bist_running is 1 from the
+cycle after a start is taken, which is the cycle in which ``rf_ready`` falls on
+a ready block. At the end of the run bist_running, bist_done, bist_pass,
+SIGNATURE and BIST_FAIL change in the same cycle.
 
 Accesses that meet
 ------------------
@@ -501,8 +506,8 @@ AXI accesses that meet another access or a reset resolve as listed below.
      - Both are taken together once both valids are high. The outcome is the
        same.
    * - Read and write in the same cycle
-     - Both are served independently. A read of ERROR that meets a clear returns
-       the bits either from before or from after the clear.
+     - Both are served independently. A read of ERROR that meets a clear
+       returns the bits of the ``clk`` cycle given in section 7.3.
    * - CONTROL start and ``bist_start`` rise together
      - One run starts.
    * - Transaction in progress when ``rst_n`` is asserted alone
@@ -560,8 +565,10 @@ The cases that involve BIST are listed below.
    * - Second start, while running or after the run has finished
      - Ignored until ``rst_n``. A CONTROL write still gets OKAY.
    * - Start during reset or initialization
-     - Ignored. A pin held high across the release of ``rst_n`` does not count
-       as a rising edge.
+     - Ignored when the pin rises five or more cycles before ``rf_ready`` would
+       rise. A later rise may start a run, and ``rf_ready`` then stays low. A pin
+       held high across the release of ``rst_n`` does not count as a rising
+       edge.
    * - STATUS read while the run is going
      - OKAY, with ready = 1, bist_running = 1, bist_done = 0 and bist_pass = 0.
    * - SIGNATURE or BIST_FAIL read while the run is going

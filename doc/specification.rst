@@ -288,9 +288,10 @@ Reset of the clk domain alone
 ERROR flags and the ``clk`` side of the crossing. The reset reaches the banks
 through one register on the spine and one register at each bank's edge, as the
 rest of the broadcast does. Initialization (section 2.7) follows the release.
-The AXI slave is not reset. Its ready outputs stay low while the ``clk`` domain
-is in reset or initialization, and a transaction that it has already accepted
-is answered with SLVERR from the ``aclk`` domain, which keeps the transaction's
+The AXI slave is not reset. Its ready outputs are low from the second ``aclk``
+edge after ``rst_n`` is asserted until initialization has finished (interface
+document, section 7.1), and a transaction that it has already accepted is
+answered with SLVERR from the ``aclk`` domain, which keeps the transaction's
 state. The AXI master therefore never waits for a response that the ``clk``
 domain can no longer give.
 
@@ -482,14 +483,19 @@ Basis                           Standard cells   Core area      Core outline
 =============================== ================ ============== ======================
 Plan, estimate at LEVELS = 8    3,080 um2        6,170 um2      112 x 56 um
 First synthesis, LEVELS = 6     3,652 um2        7,231 um2      120.528 x 60.480 um
+Flow, scan netlist (built)      3,643.8 um2      7,290.7 um2    120.960 x 60.480 um
 =============================== ================ ============== ======================
 
 The core area is the standard-cell area divided by 0.54, plus the macros. The
 core is rounded up to a width that is a multiple of 0.432 um and a height that
 is a multiple of 0.54 um (two rows), so that every placed copy, mirrored or not,
-has its pins on the top's M5 tracks. The flow's floorplan of this bank reaches
-a utilization of 0.538 of the free area, and a margin of 0.432 um at the sides
-and 0.54 um at the top and bottom gives a bank of 121.392 x 61.560 um.
+has its pins on the top's M5 tracks. The flow's floorplan takes the cell area
+of the netlist after the scan swap, 3,643.8 um\ :sup:`2`, and counts each macro
+with its 1 um halo (542.9 um\ :sup:`2` for both), which gives a core one
+0.432 um step wider than the first synthesis (run record release_5). The core of
+120.960 x 60.480 um is filled to 0.538 of its free area, and a margin of 0.432
+um at the sides and 0.54 um at the top and bottom gives the built bank of
+121.824 x 61.560 um.
 
 The bank has 267 input and 389 output pins, 656 in all, on its north long edge.
 They keep 8 um clear of both ends of the edge (section 9.2), which leaves about
