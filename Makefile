@@ -14,6 +14,7 @@ include flow/vrf_top/top.mk
 include tb/netlist.mk
 include scripts/power.mk
 include scripts/analysis.mk
+include scripts/bist_enable.mk
 include scripts/hold.mk
 include tests/formal/formal.mk
 include scripts/handoff.mk
@@ -85,7 +86,7 @@ signoff:
 
 # Each own check on a bad input, where it must fail
 selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad handoff-sdc-bad \
-  bank-scan-order-bad hold-count-bad hold-budget-bad
+  bank-scan-order-bad hold-count-bad hold-budget-bad bist-enable-bad
 
 .PHONY: selftest
 
@@ -109,6 +110,7 @@ ci-bank-place: bank-ci
 ci-top-early: bank-abstract-placed
 	$(MAKE) --no-print-directory top-synth TOP_BANK_VIEWS=
 	signoff run signoff/vrf_top.toml --early $(BUILD)/vrf_top/results/1_synth.v --out $(BUILD)/ci/top-early
+	$(MAKE) --no-print-directory bist-enable-early TOP_BANK_VIEWS=
 
 ci:
 	@passed=0; failed=0; \

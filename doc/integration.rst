@@ -525,19 +525,24 @@ Test
 Modes
 -----
 
-The block is constrained in three modes, set by its test pins and a register
-of the BIST controller. The settings are listed below.
+The block is constrained in three modes, set by its test pins. The settings
+are listed below.
 
 ====== ========== =========== ============================= ========================
 Mode   scan_en    test_mode   Clocks                        BIST enable register
 ====== ========== =========== ============================= ========================
-func   0          0           clk 1.111 ns, aclk 2.222 ns   0
-bist   0          0           clk 1.111 ns, aclk 2.222 ns   1
+func   0          0           clk 1.111 ns, aclk 2.222 ns   free
+bist   0          0           clk 1.111 ns, aclk 2.222 ns   free
 shift  1          1           both 10 ns, in phase          free
 ====== ========== =========== ============================= ========================
 
 ``scan_en`` is also the test enable of every clock gate, so every gate is open
 in shift. In functional operation ``scan_en`` and ``test_mode`` are held low.
+The BIST enable register (``u_bist/bc_bist_en``) rises when a run starts,
+which can be during traffic, and falls when it ends, with the clocks running.
+No mode holds it by case analysis, so the hand-off constraints time its paths
+to write lane 0, the wake registers and the banks' edge registers at the core
+period, and the bist mode times the same paths as func.
 
 Scan chains
 -----------

@@ -233,7 +233,7 @@ Mode   Setting                             Clocks
 ====== =================================== =========================================
 func   Functional                          clk 1.111 ns, aclk 2.222 ns
 shift  Scan shift, ``scan_en`` = 1         Both 10 ns
-bist   Memory BIST multiplexers selected   clk 1.111 ns, aclk 2.222 ns
+bist   Memory BIST run                     clk 1.111 ns, aclk 2.222 ns
 ====== =================================== =========================================
 
 The constant settings and exceptions of each mode at the top level are listed
@@ -252,12 +252,14 @@ below, each with its reason.
      - 0
      - 0
      - 1
-     - Static in each mode
+     - Held low in functional operation and changed by the tester only with
+       both clocks at 10 ns
    * - BIST enable register (``u_bist/bc_bist_en``)
-     - 0
-     - 1
      - free
-     - Selects the SRAM and lane 0 inputs
+     - free
+     - free
+     - Switches with the clocks at speed when a run starts and when it ends, so
+       its paths are timed at the core period in every mode
    * - ``rst_n``, ``aresetn``, ``bist_start``
      - max delay 1,111 ps, no hold check
      - max delay 1,111 ps, no hold check

@@ -184,9 +184,10 @@ FINAL_CHECKS = openroad -python -no_splash -threads 1 -exit scripts/final_checks
   BANK_START=$(ANALYSIS_BANK_START) \
   BANK_TARGETS=flow/vrf_bank/targets.toml TOP_TARGETS=flow/vrf_top/targets.toml
 
-# The hold buffers of both levels' final databases are counted by cause, and
-# the minimum input delay that the top delivers to the banks is held to the
-# bank's budget (hold.mk), in the same step.
+# The hold buffers of both levels' final databases are counted by cause, the
+# minimum input delay that the top delivers to the banks is held to the
+# bank's budget (hold.mk), and the paths from the BIST enable register must
+# be timed (bist_enable.mk), in the same step.
 final-checks: $(HOLD)/final/vrf_bank/done $(HOLD)/final/vrf_top/done
 	@mkdir -p $(ANALYSIS_OUT)
 	set -o pipefail; status=0; \
@@ -194,6 +195,7 @@ final-checks: $(HOLD)/final/vrf_bank/done $(HOLD)/final/vrf_top/done
 	  BANK_DB=$(ANALYSIS_BANK_DB) TOP_DB=$(ANALYSIS_TOP_DB) | tee $(ANALYSIS_OUT)/final_checks.txt || status=1; \
 	$(MAKE) --no-print-directory hold-count || status=1; \
 	$(MAKE) --no-print-directory hold-budget || status=1; \
+	$(MAKE) --no-print-directory bist-enable || status=1; \
 	test $$status -eq 0
 
 # ----------------------------------------------------------------------------

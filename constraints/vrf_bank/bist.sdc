@@ -15,8 +15,8 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Scan is off while BIST runs.
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST inputs select the SRAM multiplexers and the signature lanes.
-set_case_analysis 1 [get_ports bc_bist_en]
+# bc_bist_en is left free, as in the functional mode, because the top
+# switches it with the clock running when a run starts and when it ends.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -45,10 +45,8 @@ if {[llength $bank_views]} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# The BIST enable register is held high, so the banks take the SRAM inputs
-# from the sequencer and write lane 0 carries the pattern. The register has
-# only an inverted output, so its QN pin is held low.
-set_case_analysis 0 [get_pins u_bist.bc_bist_en*/QN]
+# The BIST enable register is left free, as in the functional mode, because
+# it switches with the clocks running when a run starts and when it ends.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

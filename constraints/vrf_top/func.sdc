@@ -45,10 +45,10 @@ if {[llength $bank_views]} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# The BIST enable register is held low, so the banks and the write lane 0
-# multiplexer take core data. The BIST side is timed in the bist mode. The
-# register has only an inverted output, so its QN pin is held high.
-set_case_analysis 1 [get_pins u_bist.bc_bist_en*/QN]
+# The BIST enable register is left free. A run can start during traffic and
+# ends with the clocks running, so the register switches at speed and its
+# paths to write lane 0, the wake registers and the banks' edge registers are
+# timed at the core period.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
