@@ -86,7 +86,7 @@ signoff:
 
 # Each own check on a bad input, where it must fail
 selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clocks-fail top-bumps-fail views-bad formal-restore-bad top-lef-bad handoff-bad handoff-sdc-bad \
-  bank-scan-order-bad hold-count-bad hold-budget-bad bist-enable-bad
+  bank-scan-order-bad hold-count-bad hold-budget-bad bist-enable-bad top-keepout-bad top-pin-side-bad top-bumps-stale
 
 .PHONY: selftest
 
@@ -94,7 +94,7 @@ selftest: netsim-selftest power-bad-inputs analysis-bad view-arcs-bad bank-clock
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := ci-model ci-lock-bench ci-bank-place ci-top-early
+CI_CHECKS := ci-model ci-lock-bench ci-bank-place ci-top-early ci-top-floorplan
 CI_JOBS   ?= 8
 
 ci-model: vectors-check model-test
@@ -112,6 +112,13 @@ ci-top-early: bank-abstract-placed
 	signoff run signoff/vrf_top.toml --early $(BUILD)/vrf_top/results/1_synth.v --out $(BUILD)/ci/top-early
 	$(MAKE) --no-print-directory bist-enable-early TOP_BANK_VIEWS=
 
+# The top is floorplanned and placed on the same views, and held to its
+# floorplan targets and the committed bump list. The views that
+# ci-top-early wrote are used when they exist, so that one run does not
+# write them twice.
+ci-top-floorplan: $(if $(wildcard $(BUILD)/vrf_bank/abstract/vrf_bank.lef),,bank-abstract-placed)
+	$(MAKE) --no-print-directory top-floorplan-check TOP_BANK_VIEWS=
+
 ci:
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -121,4 +128,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci ci-model ci-lock-bench ci-bank-place ci-top-early
+.PHONY: ci ci-model ci-lock-bench ci-bank-place ci-top-early ci-top-floorplan

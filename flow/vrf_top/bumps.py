@@ -2,10 +2,11 @@
 # bumps.py  Supply bump feed points for the top's IR analysis
 # ----------------------------------------------------------------------------
 #
-# openroad -python flow/vrf_top/bumps.py DATABASE CONFIG
+# openroad -python flow/vrf_top/bumps.py [--check] DATABASE CONFIG
 
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -95,10 +96,55 @@ def feed_points(pad, boxes):
     return points
 
 
+# ----------------------------------------------------------------------------
+# Committed block
+# ----------------------------------------------------------------------------
+
+def block_points(block):
+    sources = tomllib.loads(block).get("sources", {})
+    return {net: [tuple(point) for point in sources.get(net, [])] for net in ("VDD", "VSS")}
+
+
+def point_list(entries):
+    return ", ".join(f"{layer} {x:.3f} {y:.3f}" for layer, x, y in entries[:5]) + (" ..." if len(entries) > 5 else "")
+
+
+# The comments are left out of the comparison, because the committed block may
+# name the run it was taken from.
+def check(committed, generated, database, config):
+    written, wanted = block_points(committed), block_points(generated)
+    faults = []
+    for net in ("VDD", "VSS"):
+        if written[net] == wanted[net]:
+            continue
+        only_written = [point for point in written[net] if point not in wanted[net]]
+        only_wanted = [point for point in wanted[net] if point not in written[net]]
+        faults.append(f"  {net}: {len(written[net])} points in {config}, {len(wanted[net])} from {database}")
+        if only_written:
+            faults.append(f"    {len(only_written)} not from the floorplan: {point_list(only_written)}")
+        if only_wanted:
+            faults.append(f"    {len(only_wanted)} missing: {point_list(only_wanted)}")
+        if not only_written and not only_wanted:
+            faults.append("    the same points in another order")
+    if faults:
+        print(f"bumps.py: the bump feed points in {config} differ from the floorplan {database}:")
+        print("\n".join(faults))
+        sys.exit("bumps.py: bump list stale, run 'make top-bumps' and commit the configuration")
+    print(f"bumps.py: the bump feed points in {config} match {database} "
+          f"({len(wanted['VDD'])} VDD and {len(wanted['VSS'])} VSS points)")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python bumps.py DATABASE CONFIG")
-    database, config = sys.argv[1:]
+    arguments = sys.argv[1:]
+    checking = "--check" in arguments
+    arguments = [argument for argument in arguments if argument != "--check"]
+    if len(arguments) != 2:
+        sys.exit("usage: openroad -python bumps.py [--check] DATABASE CONFIG")
+    database, config = arguments
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
@@ -127,8 +173,12 @@ def main():
     with open(config) as handle:
         text = handle.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
-    if not pattern.search(text):
+    found = pattern.search(text)
+    if not found:
         sys.exit(f"bumps.py: {config} has no '{BEGIN}' ... '{END}' block under [power]")
+    if checking:
+        check(found.group(0), "\n".join(lines), database, config)
+        return
     text = pattern.sub(lambda match: "\n".join(lines), text)
     with open(config, "w") as handle:
         handle.write(text)

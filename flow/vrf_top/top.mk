@@ -241,10 +241,71 @@ top-reports-fail: top-place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-top-ci: top-reports
+# The floorplan targets are read on the placed top, because the top's own
+# chains are stitched and its utilization is known only after placement.
+top_floorplan_check = openroad -python -exit scripts/check_floorplan.py flow/vrf_top/targets.toml $(1) \
+  START_DB=$(TOP_RESULTS)/2_floorplan.odb \
+  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(TOP_ORFS) print-$(key) | sed -n 's/^$(key): //p'))
+
+.PHONY: top-floorplan-check
+top-floorplan-check: top-place
+	set -o pipefail; $(call top_floorplan_check,$(TOP_RESULTS)/3_place.odb) | tee $(TOP_BUILD)/reports/floorplan_check.rpt
+	@! grep '^----' $(TOP_BUILD)/reports/floorplan_check.rpt || \
+	  { echo "top-floorplan-check: a target of the top was not checked"; exit 1; }
+	openroad -python -exit flow/vrf_top/bumps.py --check $(TOP_RESULTS)/2_floorplan.odb signoff/vrf_top.toml
+
+# The grid check of placed_check.tcl takes about 100 s on the top, so it
+# runs here and not in CI.
+top-ci: top-reports top-floorplan-check
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_check.tcl RUN_LOG_NAME_STEM=placed_check \
 	  CHECK_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb
-	openroad -python -exit scripts/check_floorplan.py flow/vrf_top/targets.toml $(TOP_RESULTS)/3_place.odb \
-	  START_DB=$(TOP_RESULTS)/2_floorplan.odb \
-	  $(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$$($(TOP_ORFS) print-$(key) | sed -n 's/^$(key): //p'))
 	signoff run signoff/vrf_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT)
+
+# ----------------------------------------------------------------------------
+# Floorplan and bump checks on bad inputs
+# ----------------------------------------------------------------------------
+# Each copy of the placed top or of the configuration holds one fault, and
+# its check must fail on that item alone.
+TOP_FLOORPLAN_BAD := $(BUILD)/top-floorplan-bad
+
+.PHONY: top-keepout-bad top-pin-side-bad top-bumps-stale
+
+top-keepout-bad: top-place
+	@mkdir -p $(TOP_FLOORPLAN_BAD)
+	openroad -python -exit flow/vrf_top/floorplan_bad.py $(TOP_RESULTS)/3_place.odb \
+	  $(TOP_FLOORPLAN_BAD)/keepout.odb keepout 4 > $(TOP_FLOORPLAN_BAD)/keepout_edit.log 2>&1
+	@if $(call top_floorplan_check,$(TOP_FLOORPLAN_BAD)/keepout.odb) > $(TOP_FLOORPLAN_BAD)/keepout.log 2>&1; then \
+	  echo "bad input moved keep-out: passed"; exit 1; fi
+	@grep -q '^MISS  keep-out 0 blockage' $(TOP_FLOORPLAN_BAD)/keepout.log \
+	  && grep -q '^FLOORPLAN FAIL: 1 misses' $(TOP_FLOORPLAN_BAD)/keepout.log \
+	  || { echo "bad input moved keep-out: failed for another reason"; cat $(TOP_FLOORPLAN_BAD)/keepout.log; exit 1; }
+	@grep '^MISS' $(TOP_FLOORPLAN_BAD)/keepout.log
+	@echo "bad input moved keep-out: failed as expected"
+
+top-pin-side-bad: top-place
+	@mkdir -p $(TOP_FLOORPLAN_BAD)
+	openroad -python -exit flow/vrf_top/floorplan_bad.py $(TOP_RESULTS)/3_place.odb \
+	  $(TOP_FLOORPLAN_BAD)/pin_side.odb pin 'rd_valid[0]' > $(TOP_FLOORPLAN_BAD)/pin_side_edit.log 2>&1
+	@if $(call top_floorplan_check,$(TOP_FLOORPLAN_BAD)/pin_side.odb) > $(TOP_FLOORPLAN_BAD)/pin_side.log 2>&1; then \
+	  echo "bad input pin on the wrong side: passed"; exit 1; fi
+	@grep -q '^MISS  pins rd_\*.*1 wrong: rd_valid\[0\] off side W$$' $(TOP_FLOORPLAN_BAD)/pin_side.log \
+	  && grep -q '^FLOORPLAN FAIL: 1 misses' $(TOP_FLOORPLAN_BAD)/pin_side.log \
+	  || { echo "bad input pin on the wrong side: failed for another reason"; cat $(TOP_FLOORPLAN_BAD)/pin_side.log; exit 1; }
+	@grep '^MISS' $(TOP_FLOORPLAN_BAD)/pin_side.log
+	@echo "bad input pin on the wrong side: failed as expected"
+
+# The first VDD feed point of a copy of the configuration is moved to y 0.
+top-bumps-stale: top-floorplan
+	@mkdir -p $(TOP_FLOORPLAN_BAD)
+	sed '/^sources.VDD/s/\["M9", \([0-9.]*\), [0-9.]*\]/["M9", \1, 0.000]/' signoff/vrf_top.toml \
+	  > $(TOP_FLOORPLAN_BAD)/stale_bumps.toml
+	@if openroad -python -exit flow/vrf_top/bumps.py --check $(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_FLOORPLAN_BAD)/stale_bumps.toml > $(TOP_FLOORPLAN_BAD)/stale_bumps.log 2>&1; then \
+	  echo "bad input stale bump list: passed"; exit 1; fi
+	@grep -q 'bump list stale' $(TOP_FLOORPLAN_BAD)/stale_bumps.log \
+	  && grep -q '^    1 not from the floorplan: M9 [0-9.]* 0.000$$' $(TOP_FLOORPLAN_BAD)/stale_bumps.log \
+	  && grep -q '^    1 missing: ' $(TOP_FLOORPLAN_BAD)/stale_bumps.log \
+	  && [ $$(grep -c '^  V[DS][DS]: ' $(TOP_FLOORPLAN_BAD)/stale_bumps.log) -eq 1 ] \
+	  || { echo "bad input stale bump list: failed for another reason"; cat $(TOP_FLOORPLAN_BAD)/stale_bumps.log; exit 1; }
+	@grep -e '^bumps.py' -e '^  ' $(TOP_FLOORPLAN_BAD)/stale_bumps.log
+	@echo "bad input stale bump list: failed as expected"
