@@ -193,11 +193,13 @@ where the flow installs it; none of its files are copied here.
 | `make netsim`, `make power-ir`, `make analysis` | scan shift, four-state and BIST simulation of the final netlists; power of the three loads and IR drop; flat timing, final floorplan checks and the view arcs |
 | `make view-arcs` | times each level as its views are written and judges the hand-off's early and late views of both levels, and the bank views' early derate in the top's constraints, against the output arrivals |
 | `make handoff-sdc-check` | times both levels in every mode at SS and FF with `constraints/` and with the hand-off SDCs, and requires the same slack at every port |
+| `make bist-enable` | times every path from the BIST enable register in func and bist, with `constraints/` and with the hand-off SDCs, on the routed top at SS (setup) and FF (hold), and fails if an endpoint that the register reaches is not checked one core period after a rise and after a fall (part of `make final-checks`; `make bist-enable-early` runs it on the synthesized top in CI) |
 | `make hold-count`, `make hold-diagnosis`, `make hold-budget` | hold buffers of both final databases by cause, judged against the bank's limits; the bank's clock-tree database with its hold buffers taken out, with the slack and skew that called each; the minimum input delay that the top delivers to each bank, against the bank's budget (the first and last are part of `make final-checks`) |
 | `make vectors`, `make vectors-check` | regenerates the vectors and golden signature, or checks the committed ones |
 | `make model` | runs the Murphi models (outside CI, about 4 minutes) |
 | `make formal-restore` | proves the restore lookup's default unreachable (outside CI, about 2 minutes) |
-| `make ci` | the CI checks; this is the test command that `.ci/run` calls |
+| `make top-floorplan-check` | places the top and holds it to `flow/vrf_top/targets.toml` (utilization, keep-out, pin sides, bank positions and orientations, chains, routing layers), and the bump feed points in `signoff/vrf_top.toml` to those that `flow/vrf_top/bumps.py` derives from the floorplan (`make top-bumps` rewrites them) |
+| `make ci` | the CI checks `ci-model`, `ci-lock-bench`, `ci-bank-place`, `ci-top-early` (with `make bist-enable-early`) and `ci-top-floorplan` (`make top-floorplan-check` on the placed bank's views); this is the test command that `.ci/run` calls |
 
 `build/` holds every result and is not committed.
 
