@@ -533,12 +533,14 @@ Mode   scan_en    test_mode   Clocks                        BIST enable register
 ====== ========== =========== ============================= ========================
 func   0          0           clk 1.111 ns, aclk 2.222 ns   free
 bist   0          0           clk 1.111 ns, aclk 2.222 ns   free
-shift  1          1           both 10 ns, in phase          free
+shift  free       1           both 10 ns, in phase          free
 ====== ========== =========== ============================= ========================
 
 ``scan_en`` is also the test enable of every clock gate, so every gate is open
-in shift. In functional operation ``scan_en`` and ``test_mode`` are held low.
-The BIST enable register (``u_bist/bc_bist_en``) rises when a run starts,
+while it is high. In functional operation ``scan_en`` and ``test_mode`` are
+held low. ``test_mode`` is high for a whole scan session. The tester switches
+``scan_en`` between shift and capture with both clocks at 10 ns, so the shift
+constraints leave it free and time its tree at that period. The BIST enable register (``u_bist/bc_bist_en``) rises when a run starts,
 which can be during traffic, and falls when it ends, with the clocks running.
 No mode holds it by case analysis, so the hand-off constraints time its paths
 to write lane 0, the wake registers and the banks' edge registers at the core

@@ -232,7 +232,7 @@ hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty.
 Mode   Setting                             Clocks
 ====== =================================== =========================================
 func   Functional                          clk 1.111 ns, aclk 2.222 ns
-shift  Scan shift, ``scan_en`` = 1         Both 10 ns
+shift  Scan shift and capture              Both 10 ns
 bist   Memory BIST run                     clk 1.111 ns, aclk 2.222 ns
 ====== =================================== =========================================
 
@@ -248,12 +248,17 @@ below, each with its reason.
      - bist
      - shift
      - Reason
-   * - ``scan_en``, ``test_mode``
+   * - ``test_mode``
      - 0
      - 0
      - 1
-     - Held low in functional operation and changed by the tester only with
-       both clocks at 10 ns
+     - Held low in functional operation and high for a whole scan session
+   * - ``scan_en``
+     - 0
+     - 0
+     - free
+     - Held low in functional operation. The tester switches it between shift
+       and capture with both clocks at 10 ns, so shift times its tree
    * - BIST enable register (``u_bist/bc_bist_en``)
      - free
      - free
@@ -644,10 +649,11 @@ The split of each path is listed below.
      - Bank output register, edge 3, to top output register, edge 4
      - 700: spine up to 390, merge about 80, setup 25, margin 205
      - 381 ps
-   * - ``scan_en`` (functional mode)
-     - Test pin to every scan enable and gate test enable
-     - 500
-     - 581 ps
+   * - ``scan_en``
+     - Test pin to every scan enable and gate test enable, timed in shift
+     - 10,000 less the tester's 2,500; the tree takes about 1,570 ps at SS
+       (run record release_5)
+     - 581 ps, timed at the core period in the bank's func mode
    * - ``scan_in``, ``scan_out`` (shift)
      - Top pins to the first and from the last flip-flop
      - 5,000

@@ -131,12 +131,11 @@ if {$::env(FLAT_TREE) eq "1"} {
   set_propagated_clock [all_clocks]
 }
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# although the gate passes the clock in silicon. To time the registers behind
-# the gates in shift, the case analysis moves from the scan_en port to the SE
-# pins of the scan flops, so that only the gates see scan_en as a signal.
+# The open sessions hold the SE pins of the scan flops at 1, so that only the
+# shift path through each flop is timed, while the clock gates see scan_en as
+# a signal and pass the clock. OpenSTA passes no rising edge through a gate
+# whose SE is held at 1.
 if {$gates_open} {
-  unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 }
 

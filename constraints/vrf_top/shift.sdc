@@ -39,9 +39,9 @@ if {[llength $bank_views]} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every scan flop takes its scan input, and test_mode hands the internal
-# resets to the rst_n and aresetn pins.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode hands the internal resets to the rst_n and aresetn pins. scan_en
+# is left free, because the tester switches it between shift and capture with
+# the clocks running, so its tree and the capture cycle are timed at 10 ns.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
