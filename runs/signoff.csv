@@ -37,12 +37,12 @@ vrf_top,cell_area_um2,1778.63
 vrf_top,core_area_um2,99302.6
 vrf_top,die_area_um2,100792
 vrf_top,excepted_endpoints,30
-vrf_top,exceptions,12
+vrf_top,exceptions,11
 vrf_top,hold_slack_ns,0.00257
 vrf_top,max_delays_ns,1.111
 vrf_top,period_ns,1.111
 vrf_top,power_mw,179.439
 vrf_top,setup_slack_ns,0.027336
 vrf_top,synth_cells,6252
-vrf_top,timed_endpoints,13960
+vrf_top,timed_endpoints,15004
 vrf_top,wire_length_um,835130
