@@ -109,11 +109,21 @@ if {![llength $reached]} {
 # Paths from each edge of the register
 # ----------------------------------------------------------------------------
 # A path counts as timed when it ends in a setup or hold check on clk whose
-# capture lies within half a core period of one period after the launch
-# (setup) or of the launch itself (hold). The capture is the required time
-# less the clock delay and the check's margin, so a multicycle path moves it
-# by whole periods, and a bound in place of a check is no check at all.
+# capture edge lies one core period after the launch (setup) or on it (hold),
+# as the path's report gives it, so that a multicycle path or a bound in
+# place of a check does not count.
 set capture [expr {$check eq "max" ? $period : 0.0}]
+sta::set_report_path_format full
+proc capture_edge {end} {
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  set text [sta::redirect_string_end]
+  set required [string range $text [string first "data arrival time" $text] end]
+  if {[regexp -line {^\s*\S+\s+(-?[0-9.]+)\s+clock (\S+) \((?:rise|fall) edge\)} $required -> time clock]} {
+    return [list $clock $time]
+  }
+  return {}
+}
 set untimed 0
 set worst {}
 foreach edge {rise fall} {
@@ -122,12 +132,8 @@ foreach edge {rise fall} {
   set slacks {}
   foreach end $ends {
     if {![$end is_check] || [$end is_unconstrained]} continue
-    set clock [$end target_clk]
-    if {$clock eq "NULL" || [get_full_name $clock] ne "clk"} continue
-    set required [expr {([$end data_required_time] - [$end target_clk_delay]) * 1e12}]
-    set margin   [expr {[$end margin] * 1e12}]
-    set time     [expr {$check eq "max" ? $required + $margin : $required - $margin}]
-    if {abs($time - $capture) > $period / 2} continue
+    set edge_time [capture_edge $end]
+    if {[lindex $edge_time 0] ne "clk" || abs([lindex $edge_time 1] - $capture) > 0.5} continue
     dict set slacks [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
   }
   set missing {}
