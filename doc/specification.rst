@@ -651,7 +651,7 @@ The split of each path is listed below.
      - 381 ps
    * - ``scan_en``
      - Test pin to every scan enable and gate test enable, timed in shift
-     - 10,000 less the tester's 2,500; the tree takes about 1,570 ps at SS
+     - 10,000 less the tester's 2,500; the tree takes about 810 ps at SS
        (run record release_5)
      - 581 ps, timed at the core period in the bank's func mode
    * - ``scan_in``, ``scan_out`` (shift)

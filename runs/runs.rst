@@ -51,6 +51,7 @@ handoff_1       LEVELS 6  hand-off steps only    +11.7 / +1079.5 / +11.7    0   
 release_3       LEVELS 6  clean make signoff     +11.7 / +1079.5 / +11.7    0        +4.9      0         0        release 1.0.1: 14 of 14, layout as release_2
 hold_1          LEVELS 6  bank rebuilt, signoff  +17.7 / +4728.8 / +17.7    0        +2.5      0         0        bank only: 423 hold buffers against 4,552
 release_4       LEVELS 6  clean make signoff     +27.3 / +1046.8 / +27.3    0        +2.6      0         0        release 1.1: 14 of 14, 423 hold buffers a bank
+release_5       LEVELS 6  clean make signoff     +27.3 / +1046.8 / +27.3    0        +2.6      0         0        release 1.2: 14 of 14, BIST enable timed
 ==============  ========  =====================  =========================  =======  ========  ========  =======  ========================================
 
 The records are ``bank_place_1.rst`` (with 1a and 1b), ``bank_checks_1.rst``,
@@ -61,8 +62,8 @@ the tree run bank_cts_1), ``bank_signoff_1.rst``, ``bank_signoff_2.rst``,
 ``release_1.rst``, ``views_1.rst``, ``top_route_4.rst``, ``top_route_5.rst``,
 ``top_eco_2.rst``, ``mutant_18.rst``, ``top_route_6.rst`` (with 6a, 6b and bank_signoff_4),
 ``views_2.rst``, ``release_2.rst``, ``handoff_1.rst``, ``release_3.rst``, ``hold_1.rst`` and
-``release_4.rst``. The pictures are ``vrf_bank_placed.png`` and ``vrf_top_placed.png``
+``release_4.rst`` and ``release_5.rst``. The pictures are ``vrf_bank_placed.png`` and ``vrf_top_placed.png``
 (early placed runs, before the clock trees), ``vrf_bank_routed.png`` and
-``vrf_top_routed.png`` (release_4).
+``vrf_top_routed.png`` (drawn from release_4).
 ``signoff.csv`` holds the main figures of the whole sign-off runs, written by
 ``signoff run --record``.

@@ -16,29 +16,33 @@ in flip-flops and every version in two `fakeregfile_64x64` SRAM macros.
 
 ![Routed top level](runs/vrf_top_routed.png)
 
-**Release 1.1 is commit 658594d** (tag `v1.1`). One `make signoff` from
+**Release 1.2 is commit e53d60f** (tag `v1.2`). One `make signoff` from
 a fresh clone of that commit, with an empty `build/`, gave **SIGNOFF PASS**
 at `vrf_bank` and at `vrf_top`, and every one of its 14 steps passed: both
 flows with the hand-off views and constraints, both sign-off runs, the clock
 reports, scan, four-state reset and BIST simulation of the final netlists,
 power of the three loads, IR drop, flat timing in every mode at SS and FF,
-the final size, threshold, floorplan and hold-buffer checks, the view arcs
-of both levels' late and early views, the comparison of the hand-off SDCs
-with `constraints/`, and the hand-off folder with its manifest. The run took
-3 h 10 min on this machine (run record release_4). Release 1.1 orders each
-bank scan chain by clock gate and repairs hold with smaller margins, which
-takes a bank from 4,552 hold buffers to 423 and the block from 290,274 logic
-cells to 256,846 (section Release 1.1 against release 1.0.1). The RTL is frozen at commit
-a667ded. Release 1.0.1 (commit 3459300, tag `v1.0.1`) is unchanged; run
-record release_3 built it from a fresh clone of that commit.
+the final size, threshold, floorplan, hold-buffer and BIST enable checks,
+the view arcs of both levels' late and early views, the comparison of the
+hand-off SDCs with `constraints/`, and the hand-off folder with its
+manifest. The run took 2 h 54 min on this machine (run record release_5).
+Release 1.2 times the BIST enable register's switch at the core period in
+every mode and `scan_en`'s at the top in shift (section Release 1.2 against
+release 1.1), and CI holds the
+placed top to its floorplan targets and the committed bump list. The RTL is
+frozen at commit a667ded. Release 1.1 (commit 658594d, tag `v1.1`, run
+record release_4) and release 1.0.1 (commit 3459300, tag `v1.0.1`, run
+record release_3) are unchanged. Commit 034d099, after release 1.2, changes
+only how `make bist-enable` reads a path's capture edge, which CI needed on
+the placed bank's views; on release_5's build it gives the release's result.
 
 ## Targets and results
 
-Figures are from release_4 (release 1.1, commit 658594d). `runs/signoff.csv`
+Figures are from release_5 (release 1.2, commit e53d60f). `runs/signoff.csv`
 holds the main figures of both levels, written by `signoff run --record` on a
 development build of the same flow whose final databases, netlists and
-sign-off figures are the same as release_4's (SHA-256 of `6_final.odb` and
-`6_final.v` of both levels), and release_4's record check passed against it.
+sign-off figures are the same as release_5's (SHA-256 of `6_final.odb` and
+`6_final.v` of both levels), and release_5's record check passed against it.
 Timing is `signoff`'s, with extracted parasitics, 5% OCV, 30 ps setup and 8
 ps hold uncertainty, at SS (0.63 V, 100 C), TT and FF. The SRAM has only a
 typical-corner model, so paths through it, its power and the IR drop are
@@ -46,52 +50,48 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench, release_4 |
-| Bank timing, every mode and corner | slack >= 0 | setup +17.7 ps (func, bist SS), hold +2.5 ps (FF), TNS 0 | release_4 |
-| Top timing, every mode and corner | slack >= 0 | setup +27.3 ps (func, bist SS), hold +2.6 ps (FF), removal +12.3 ps (shift, FF), TNS 0 | release_4 |
-| Flat timing across the hierarchy | slack >= 0 | setup +27.3 ps (SS), hold +18.2 ps (SS), +2.5 ps (FF), +11.6 ps (shift, FF) | release_4, `make flat-timing` |
-| IR drop at full load | bank 0.5%, top 1.9% | bank 0.416% (VSS), top 1.449% (VDD) | release_4 |
-| IR drop at 1.25 x full load (own) | 3% | 1.385% VDD, 1.270% VSS | release_4, `make ir` |
-| Power, idle and one third | 15% and 45% | 5.47% and 34.23% of 69.09 mW of standard cells | release_4, `make power` |
-| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | release_4 |
-| Clock slew; port skew | 60 ps; 55.6 ps | bank 28.0 ps, 26.2 ps; top 34.3 ps, 16.4 ps | release_4 |
-| Slew, capacitance | 320 ps | met; worst bank 289.5 ps, top 308.2 ps | release_4 |
-| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | release_4 |
-| SLVT share | at most 28% | bank 6.27%, top 9.09%, block 6.43% | release_4, `make final-checks` |
-| Instances | routed plan +-15% | 268,119 with taps, -4.5% against the plan of 280,644 that the run read; the specification's plan is now this count | release_4, `make final-checks` |
-| Hold buffers of a bank | at most 1,138, and 311 on scan hops | 423, 7 on scan hops | release_4, `make hold-count` |
-| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains; BIST signature 13f092183e124c34) | release_4, `make netsim` |
-| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | release_4 |
+| Sustained reads, writes; read latency; restores | 6 and 3; 5 cycles; 2 | 6.000 and 3.000; 4 cycles; 2.000 | bench, release_5 |
+| Bank timing, every mode and corner | slack >= 0 | setup +17.7 ps (func, bist SS), hold +2.5 ps (FF), TNS 0 | release_5 |
+| Top timing, every mode and corner | slack >= 0 | setup +27.3 ps (func, bist SS), hold +2.6 ps (FF), removal +12.3 ps (shift, FF), TNS 0 | release_5 |
+| Flat timing across the hierarchy | slack >= 0 | setup +27.3 ps (SS), hold +18.2 ps (SS), +2.5 ps (FF, every mode) | release_5, `make flat-timing` |
+| Paths from the BIST enable register (own) | every endpoint checked at SS and FF from a rise and a fall | 80 of 80 in func and bist; setup +170.1 ps (SS), hold +46.6 ps (FF) | release_5, `make bist-enable` |
+| IR drop at full load | bank 0.5%, top 1.9% | bank 0.416% (VSS), top 1.449% (VDD) | release_5 |
+| IR drop at 1.25 x full load (own) | 3% | 1.385% VDD, 1.270% VSS | release_5, `make ir` |
+| Power, idle and one third | 15% and 45% | 5.47% and 34.23% of 69.09 mW of standard cells | release_5, `make power` |
+| DRC, LVS, router | none | bank 0, pass, 0; top 0, pass, 0 | release_5 |
+| Clock slew; port skew | 60 ps; 55.6 ps | bank 28.0 ps, 26.2 ps; top 34.3 ps, 16.4 ps | release_5 |
+| Slew, capacitance | 320 ps | met; worst bank 289.5 ps, top 308.2 ps | release_5 |
+| Outline | bank 7,500 um2, top 100,800 um2 | 7,499.5 and 100,791.9 um2 | release_5 |
+| SLVT share | at most 28% | bank 6.27%, top 9.09%, block 6.43% | release_5, `make final-checks` |
+| Instances | routed plan +-15% | 268,119 with taps, +0.0% against the specification's plan | release_5, `make final-checks` |
+| Hold buffers of a bank | at most 1,138, and 311 on scan hops | 423, 7 on scan hops | release_5, `make hold-count` |
+| Scan, four-state reset, BIST on the final netlist | pass | pass (36 top and 4 bank chains; BIST signature 13f092183e124c34) | release_5, `make netsim` |
+| Coverage, mutants | 90% | 100% lines and branches; mutants 29 of 30 top (survivor proved unreachable), 30 of 30 bank | release_5 |
 
-## Release 1.1 against release 1.0.1
+## Release 1.2 against release 1.1
 
-Release 1.0.1 (release_3) has the layout and figures of release 1.0
-(release_2). Power is the project's (`make power`, standard cells at TT from
-the testbench's activity, SRAMs apart) unless named as sign-off's; leakage
-is sign-off's at TT. The block is eight banks and the top.
+Release 1.2 changes constraints, checks and documents, and no RTL,
+floorplan or flow setting. The bank's flow reads the same inputs as in
+release 1.1. The top's flow differs in its routed repair, which now times
+the BIST enable register's paths, and it made the same changes as in
+release 1.1 (5 slew drivers swapped, 1 hold buffer, 2 nets routed again).
+Release 1.1's figures are release_4's and release 1.2's are release_5's.
 
-| Figure | Release 1.0.1 | Release 1.1 | Change |
-|---|---|---|---|
-| Hold buffers, bank (on scan hops) | 4,552 (3,113) | 423 (7) | -90.7% (-99.8%) |
-| Hold buffers, top (on scan hops) | 2,197 (321) | 2,000 (159) | -9.0% |
-| Hold buffers, block | 38,613 | 5,384 | -86.1% |
-| Logic cells, bank / top / block | 34,345 / 15,514 / 290,274 | 30,213 / 15,142 / 256,846 | -12.0% / -2.4% / -11.5% |
-| Instances with taps, block, against the routed plan of 280,644 | 301,547 (+7.4%) | 268,119 (-4.5%) | -11.1% |
-| Cell area, bank / top (um2) | 3,961.4 / 1,835.7 | 3,662.9 / 1,778.6 | -7.5% / -3.1% |
-| Standard-cell power at full load, TT: banks / top / block (mW) | 57.53 / 16.03 / 73.56 | 53.78 / 15.30 / 69.09 | -6.5% / -4.5% / -6.1% |
-| Idle and one third, of full load | 5.11%, 34.13% | 5.47%, 34.23% | limits 15%, 45% |
-| Leakage at TT, bank / top / block (mW) | 0.2986 / 0.0457 / 2.434 | 0.2982 / 0.0320 / 2.417 | -0.1% / -30.0% / -0.7% |
-| Sign-off power at the workload, bank / top (mW) | 20.99 / 183.91 | 20.52 / 179.44 | -2.2% / -2.4% |
-| Setup WNS at SS, bank / top (ps) | +21.6 / +11.7 | +17.7 / +27.3 | -3.9 / +15.6 |
-| Hold WNS at FF, bank / top (ps) | +7.5 / +4.9 | +2.5 / +2.6 | -5.0 / -2.3 |
-| Flat timing, setup at SS / hold at FF (ps) | +11.7 / +4.9 | +27.3 / +2.5 | |
-| Wire length, bank / top (um) | 196,599 / 834,705 | 191,704 / 835,130 | -2.5% / +0.1% |
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Modes that time the BIST enable register's switch | none: func held it low and bist high, at both levels | func and bist at both levels, and the hand-off SDCs |
+| Endpoints that the register reaches, checked from a rise and a fall at SS and FF (`make bist-enable`) | 0 of 80 in func and bist (release 1.1's case analysis on release 1.2's synthesized top, `make bist-enable-bad`) | 80 of 80 in func and bist |
+| Worst slack from the register, setup at SS / hold at FF (ps) | not timed | +170.1 (into `u_bank7`) / +46.6 (into `u_bank0`) |
+| Modes that time `scan_en`'s switch at the top | none: func and bist held it low, shift high | shift, at 10 ns |
+| Worst slack from `scan_en` in shift, setup at SS / hold at FF (ps) | not timed | +6,004.0 (into `u_bank7`) / +32.3 |
+| Sign-off exceptions, bank / top | 3 / 14 | 2 / 11 |
+| Timed endpoints, top | 13,934 | 15,004 |
+| Setup at SS / hold at FF, bank (ps) | +17.7 / +2.5 | +17.7 / +2.5 |
+| Setup at SS / hold at FF, top (ps) | +27.3 / +2.6 | +27.3 / +2.6 |
+| CI checks | 4; the placed bank's floorplan only | 5; the placed top's floorplan and the bump list too |
 
-The idle power stays (3.76 and 3.78 mW), so its ratio rises as full load
-falls. Bank setup at SS lost 3.9 ps on the same path through the same cells
-(run record release_4), inside the record check's 2% of the period (22.2
-ps). Hold at FF fell to +2.5 ps in the bank, as the repair's smaller margin
-of 3 ps allows.
+Every other main figure of `runs/signoff.csv` is unchanged. Release 1.1
+against release 1.0.1 is in run record release_4.
 
 ## Status
 
@@ -99,8 +99,30 @@ Closed:
 
 - RTL of both levels, frozen at commit a667ded; reference model, vectors,
   Murphi models; testbench with coverage of 100% at both levels.
-- Release 1.1: both levels SIGNOFF PASS in one clean `make signoff`, with
-  every own check passing (release_4). Each bank scan chain is ordered by
+- Release 1.2: both levels SIGNOFF PASS in one clean `make signoff`, with
+  every own check passing (release_5). No mode holds the BIST enable
+  register (`u_bist/bc_bist_en`) by case analysis at either level, because
+  it switches with the clocks running when a run starts and ends, so
+  sign-off, flat timing, the top's routed repair and the hand-off SDCs time
+  its paths at the core period. `make bist-enable` (part of `make
+  final-checks`, and on the synthesized top in CI) fails if an endpoint
+  that the register reaches is not checked from a rise and a fall at SS and
+  FF; release 1.1's constraints leave all 80 unchecked (`make
+  bist-enable-bad`). The top's shift mode leaves `scan_en` free for the
+  same reason, since the tester switches it between shift and capture with
+  both clocks at 10 ns, so its tree and the capture cycle are timed there.
+- The interface document gives, cycle by cycle, when the AXI ready outputs
+  rise and when they fall after `rst_n`, which `clk` cycle a register read
+  returns and an ERROR clear covers, when the BIST status fields change,
+  when a late `bist_start` may still start a run, and the restore length.
+- CI holds the placed top to its floorplan targets (utilization, keep-out,
+  pin sides, bank positions and orientations, chains, routing layers) and
+  the bump feed points in `signoff/vrf_top.toml` to the floorplan (`make
+  top-floorplan-check` in `ci-top-floorplan`). `make top-keepout-bad`,
+  `make top-pin-side-bad` and `make top-bumps-stale` (part of `make
+  selftest`) show each failing on a keep-out moved 4 um, on `rd_valid[0]`
+  moved to the north edge and on one altered feed point.
+- Release 1.1 (release_4): each bank scan chain is ordered by
   clock gate and then by location, and crosses from one gate's registers to
   the next only once (`scripts/check_floorplan.py` holds the placed bank to
   that rule in CI); hold is repaired with 3 ps on every path and 10 ps at the
@@ -149,10 +171,19 @@ Open:
 - The SRAM has only a typical-corner model and no layout: its timing at SS
   and FF, its power (2 mW a macro) and the IR drop that rests on it are
   estimates.
-- Hold at FF is +2.5 ps in the bank and +2.6 ps at the top (release_4),
+- Hold at FF is +2.5 ps in the bank and +2.6 ps at the top (release_5),
   on repair margins of 3 ps; flat timing reads +2.5 ps. Setup at SS in the
   bank is 3.9 ps below release 1.0.1's, on the same path (run record
   release_4).
+- CI took 1,602 and 1,667 s (about 27 minutes) in two runs beside a
+  release run (run record release_5, section 4), over the requirements' aim
+  of 20 minutes. The new check of the top's floorplan took about 3.5
+  minutes of it in a run of its own at four threads.
+- CI's floorplan check of the top requires four chains that hold every top
+  flop, but not their scan port indices (32 to 35), which only the scan
+  simulation of the final netlists checks (`make netsim`). The top's placed
+  check of supplies, macro legality and grid (`placed_check.tcl`, about 100
+  s) stays out of CI and runs in `make top-ci`.
 - `signoff/pending` is empty.
 
 ## Layout of the repository
@@ -186,7 +217,7 @@ where the flow installs it; none of its files are copied here.
 |---|---|
 | `make` | builds both levels to GDS and hand-off views, then the hand-off reports and manifest, in `build/handoff/` |
 | `make handoff` | collects the power, IR and BIST reports beside the views and writes the manifest |
-| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (view arcs and the hand-off constraints among them, 14 steps) and last `make handoff` (3 h 10 min for the 14 steps of release_4) |
+| `make signoff` | rebuilds both levels, runs `signoff` on the bank and the top, then the own checks (view arcs and the hand-off constraints among them, 14 steps) and last `make handoff` (2 h 54 min for the 14 steps of release_5) |
 | `make top-eco`, `make top-clocks-cts` | the top's routed repair stage; the clock report after the tree on the placement estimate |
 | `make selftest` | runs each own check on a bad input, where it must fail |
 | `make bench` | builds the testbench and runs its twelve runs |
