@@ -192,8 +192,8 @@ holds it to ``flow/vrf_top/targets.toml`` (a target left unchecked fails
 the step), and ``bumps.py --check`` requires the feed points in
 ``signoff/vrf_top.toml`` to equal those of the floorplan (304 VDD and 320
 VSS points). ``ci-top-early`` also runs ``make bist-enable-early``.
-``.ci/run`` ran on clean clones with an empty HOME, at ``nice 10`` beside
-the release run:
+``.ci/run`` ran on clean clones with an empty HOME, the first two at
+``nice 10`` beside the release run:
 
 =========  ==========  ========  ===========================================
 Commit     Checks      Time      Result
@@ -201,6 +201,8 @@ Commit     Checks      Time      Result
 e53d60f    4 of 5      1,602 s   ``ci-top-early`` failed: ``bist-enable-early``
                                  found the eight bank inputs unchecked at FF
 034d099    5 of 5      1,667 s   passed
+0f121c0    5 of 5      1,258 s   passed, after the run, on an otherwise idle
+                                 machine
 =========  ==========  ========  ===========================================
 
 The failure at e53d60f came from the check, not from the constraints. It
@@ -210,9 +212,9 @@ about -1,190 ps at FF in the placed bank's views, against -298 ps at SS in
 the routed bank's views that ``make signoff`` reads. Commit 034d099 reads
 the capture edge from the path's report instead. On release_5's build it
 gives the same result as the release's own ``make bist-enable`` (section 3).
-Both CI runs took longer than the requirements' aim of 20 minutes; the
-top's floorplan check took about 3.5 minutes of it in a run of its own at
-four threads, and the machine was loaded by the release.
+Every CI run took longer than the requirements' aim of 20 minutes, the
+first two on a machine loaded by the release. The top's floorplan check took
+about 3.5 minutes in a run of its own at four threads.
 
 5. Hand-off
 ===========

@@ -175,9 +175,9 @@ Open:
   on repair margins of 3 ps; flat timing reads +2.5 ps. Setup at SS in the
   bank is 3.9 ps below release 1.0.1's, on the same path (run record
   release_4).
-- CI took 1,602 and 1,667 s (about 27 minutes) in two runs beside a
-  release run (run record release_5, section 4), over the requirements' aim
-  of 20 minutes. The new check of the top's floorplan took about 3.5
+- CI took 1,258 s (21 minutes) on commit 0f121c0 with the machine
+  otherwise idle, and 1,602 and 1,667 s beside a release run (run record
+  release_5, section 4), over the requirements' aim of 20 minutes. The new check of the top's floorplan took about 3.5
   minutes of it in a run of its own at four threads.
 - CI's floorplan check of the top requires four chains that hold every top
   flop, but not their scan port indices (32 to 35), which only the scan
