@@ -509,7 +509,8 @@ are listed below.
    * - Alone
      - The AXI slave keeps its state. Its ready outputs are low from the
        second ``aclk`` edge after the assertion, and a transaction taken
-       before then is answered with SLVERR (interface document, section 7.1)
+       after the assertion is answered with SLVERR (interface document,
+       section 7.1)
      - The ``clk`` domain and the core interface run on. A transaction in
        progress is dropped with no response
 

@@ -352,10 +352,11 @@ one cycle in the synchronizer. The first cycle with ``rf_ready`` high is an
 ordinary cycle.
 
 From the second ``aclk`` edge after ``rst_n`` is asserted until initialization
-has finished, the AXI slave accepts no new transaction (section 7.1). ``rst_n``
-alone leaves the AXI slave's own state alone. A transaction that the slave has already accepted is completed
-with SLVERR (section 7.5), so the AXI master never waits for a response that
-does not come.
+has finished, the ready outputs of the AXI slave are low (section 7.1).
+``rst_n`` alone leaves the AXI slave's own state alone. A transaction that the
+slave has accepted is completed, with SLVERR when the ``clk`` domain is in reset
+or initialization at the ``clk`` edge just before its response edge (section
+7.5), so the AXI master never waits for a response that does not come.
 
 Reset of the aclk domain
 ------------------------
@@ -423,7 +424,8 @@ both domains are ready. ``axi_rvalid`` with ``axi_rdata`` rises one ``aclk``
 cycle after that handshake.
 
 After ``rst_n`` is asserted the ready outputs are low from the second ``aclk``
-edge on. A transaction taken before then is answered SLVERR (section 7.5). A
+edge on, so the last transaction can be taken on that edge. A transaction taken
+after ``rst_n`` is asserted is answered SLVERR (section 7.5). A
 master that raises a valid while either domain is in reset or initialization
 is served once both domains are ready.
 
@@ -473,7 +475,10 @@ The fields of ERROR are listed below. Each bit is set by a refused command in
 the ``clk`` domain and stays set until it is cleared by writing 1 to it or by
 ``rst_n``. A write of 1 clears the bit for commands refused in every ``clk``
 cycle up to the one that ends at its handshake edge. A command refused in a
-later cycle leaves the bit set, so no refusal is lost.
+later cycle leaves the bit set, so no refusal is lost. The register shows the
+clear from the ``clk`` cycle that follows the edge that raises ``axi_bvalid``
+for it. A read taken on the clear's handshake edge, or earlier, returns the
+bits from before the clear.
 
 ======= ============== ==========================================================
 Bit     Field          Set by
@@ -506,8 +511,9 @@ AXI accesses that meet another access or a reset resolve as listed below.
      - Both are taken together once both valids are high. The outcome is the
        same.
    * - Read and write in the same cycle
-     - Both are served independently. A read of ERROR that meets a clear
-       returns the bits of the ``clk`` cycle given in section 7.3.
+     - Both are served independently. A read of ERROR taken on the same
+       ``aclk`` edge as a clear returns the bits from before the clear
+       (section 7.3).
    * - CONTROL start and ``bist_start`` rise together
      - One run starts.
    * - Transaction in progress when ``rst_n`` is asserted alone

@@ -297,10 +297,11 @@ through one register on the spine and one register at each bank's edge, as the
 rest of the broadcast does. Initialization (section 2.7) follows the release.
 The AXI slave is not reset. Its ready outputs are low from the second ``aclk``
 edge after ``rst_n`` is asserted until initialization has finished (interface
-document, section 7.1), and a transaction that it has already accepted is
-answered with SLVERR from the ``aclk`` domain, which keeps the transaction's
-state. The AXI master therefore never waits for a response that the ``clk``
-domain can no longer give.
+document, section 7.1). A transaction that it has accepted is answered from
+the ``aclk`` domain, which keeps the transaction's state, with SLVERR when the
+``clk`` domain is in reset or initialization at the ``clk`` edge just before the
+response edge (interface document, section 7.5). The AXI master therefore never
+waits for a response that the ``clk`` domain can no longer give.
 
 Reset of the aclk domain alone
 ------------------------------

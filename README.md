@@ -35,6 +35,10 @@ record release_4) and release 1.0.1 (commit 3459300, tag `v1.0.1`, run
 record release_3) are unchanged. Commit 034d099, after release 1.2, changes
 only how `make bist-enable` reads a path's capture edge, which CI needed on
 the placed bank's views; on release_5's build it gives the release's result.
+The commits after it change no design, constraint, flow or test file: the
+interface document now also gives the `clk` cycle from which a read shows an
+ERROR clear, and that the last AXI transaction after `rst_n` is asserted can
+be taken on the second `aclk` edge and is answered SLVERR.
 
 ## Targets and results
 
